@@ -1,0 +1,994 @@
+=========================
+Coloane-RED specification
+=========================
+
+1 Design
+========
+
+Coloane-RED is the in-network reduction engine that sits beside each port of
+the accelerator scale-up switch. It sums all-reduce contributions for up to 64
+open groups, each from up to 32 source GPUs, and hands each completed result
+to the multicast replicator that is placed in its notch. The switch carries 32
+instances, one per port.
+
+The block is one flat level, ``coloane_red``, built on ASAP7 with one core
+clock at 900 MHz (1111 ps). It is planned at about 48,000 cells as placed and
+ten SRAM macros. It has no hardened partition, because a design of this size
+routes flat in a few hours and the buses that bend around the notch are easier
+to time without a block boundary on them.
+
+The top module has one parameter, ``LANES``. The planned value is 8, and the
+accepted sizing range is 4 to 8 lanes with one flit every 32/``LANES`` cycles.
+Only 8 is built, and elaboration rejects any other value. The ports, flit
+format, registers and the outcome of each request are specified in
+Coloane-RED interface.
+
+1.1 Units
+---------
+
+A flit passes through the five units in the order of the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 24 36
+
+   * - Unit
+     - Modules
+     - Storage
+     - Function
+   * - Flit decode and staging
+     - ``flit_ingress``
+     - 12-beat staging buffer in flip-flops
+     - Port registers, credit return, header decode, cut-short and stray
+       beats, issue, widening of elements to FP32
+   * - Group table
+     - ``group_table``
+     - two 64x64 macros, 64 valid flip-flops
+     - Hash, tag compare, allocation, contributor bitmap, completion,
+       conflict and reject decisions
+   * - Accumulator banks
+     - ``accum_bank`` (two instances)
+     - four 128x64 macros each
+     - 256-bit rows, read and write-back, write mask per lane
+   * - Adder lanes
+     - ``adder_lane`` (eight instances), ``forward_ctrl``
+     - operand, stage and history registers
+     - Four-cycle FP32 add loop with the forward mux
+   * - Output rounding and egress packer
+     - ``result_round``, ``egress_packer``
+     - 12-beat result buffer in flip-flops
+     - Rounding once to the flit format, packing rows into beats, egress
+       order and the valid/ready link
+
+Configuration and status registers are held in ``config_regs``. Macros, clock
+gates and the reset synchronizer sit behind wrappers (``sram_1r1w_128x64``,
+``sram_1r1w_64x64``, ``clock_gate`` and ``reset_sync``). The floating-point
+steps are in ``element_widen``, ``adder_lane`` and ``result_round``.
+
+2 Data flow
+===========
+
+Beats enter on the west edge into ungated port registers and are written into
+the staging buffer, which returns one credit for each beat that it frees. A
+flit is issued only when all of its beats are staged, because the sender may
+pause inside a flit. Issue is in arrival order and at most once every four
+cycles.
+
+At issue the group ID is hashed to a slot, and the group table and row 0 of
+the slot's accumulator rows are read in the same cycle, because the slot is
+known from the hash alone. In the next cycle the tag is compared and the
+flit's decision is taken. A contribution that is accepted sends its four rows,
+one a cycle, into the eight adder lanes, each row paired with the bank's sums
+for that row. The lanes add in four cycles, and the sum either goes back to
+the bank through the write register or, when the flit completes its group,
+goes straight to rounding and into the result buffer.
+
+A flit that is rejected or that meets a conflict is copied from staging into
+the result buffer unchanged, and its bank read data is discarded. A
+configuration packet acts on ``config_regs`` at its decision, and a read puts
+one response beat into the result buffer. The egress packer drains the result
+buffer in issue order onto the notch edge.
+
+The read bus of each bank is 256 bits wide and runs from the macros in the arm
+of the L to the lanes at the inner corner. The write-back bus carries the same
+width with one mask bit per lane, which each macro receives as a 64-bit bit
+mask.
+
+3 Pipeline and latency
+======================
+
+3.1 Schedule
+------------
+
+The table below follows a flit that completes its group with no other traffic.
+Cycle 0 is the cycle in which the last beat of the flit is in the ingress port
+register, so that beat is on the ports in cycle -1. A row is "in" a stage
+register in the cycle after the edge that loaded it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Cycle
+     - FP32 (four beats)
+     - FP16 and BF16 (two beats)
+   * - -1
+     - Beat 3 on the ingress ports
+     - Beat 1 on the ingress ports
+   * - 0
+     - Beat 3 in the port register, written into staging at the end of the
+       cycle
+     - Beat 1 in the port register, written into staging at the end of the
+       cycle
+   * - 1
+     - Issue. Hash, group table read and bank read of row 0 at the end of the
+       cycle
+     - Same as FP32
+   * - 2
+     - Tag compare and decision. Row 0 (beat 0) widened and loaded with the
+       bank data into the lane operand registers. Bank read of row 1
+     - Same as FP32, with row 0 taken from bits [127:0] of beat 0
+   * - 3
+     - Stage A of row 0, which holds the forward mux
+     - Same as FP32
+   * - 4 to 5
+     - Stages B and C of row 0. Rows 1 to 3 follow one cycle apart
+     - Same as FP32. Rows 2 and 3 come from beat 1
+   * - 6
+     - Stage D of row 0, registered at the end of the cycle
+     - Same as FP32
+   * - 7
+     - Row 0 in the stage D register, rounded at the end of the cycle
+     - Row 0 rounded to FP16 or BF16 at the end of the cycle
+   * - 8
+     - Row 0 packed into the egress output register
+     - Row 1 rounded
+   * - 9
+     - First result beat on the egress ports (latency 10)
+     - Rows 0 and 1 packed into the egress output register
+   * - 10
+     - Result beat 1 on the ports
+     - First result beat on the egress ports (latency 11)
+   * - 11
+     - Result beat 2 on the ports
+     - No beat, row 3 rounds
+   * - 12
+     - Result beat 3, the last, on the ports
+     - Result beat 1, the last, on the ports
+
+The result latency is the cycle of the first result beat on the egress ports
+minus the cycle of the last ingress beat of the completing flit on the ingress
+ports, with no contention. It is 10 cycles for FP32 and 11 cycles for FP16 and
+BF16 against a limit of 11. The two-beat formats have no cycle in hand.
+The FP16 and BF16 result has one idle cycle between its two beats (cycle 11),
+because beat 1 waits for row 3.
+
+A contribution that does not complete leaves its rows in the bank. Row ``r``
+enters the write register at the end of cycle ``7 + r`` and is written into
+the macro at the end of cycle ``8 + r``.
+
+The group table is read at the end of cycle 1, compared in cycle 2 and written
+back by the end of cycle 3. The next issue reads the table at the end of cycle
+5 at the earliest, and each lookup sees the update of the flit before it. The
+valid bits are flip-flops and change at the decision, which lets a completing
+flit free its entry for the next issue slot.
+
+3.2 Throughput
+--------------
+
+One flit is issued at most every four cycles (32/``LANES``), and each flit
+takes four consecutive cycles in the lanes, one 256-bit row a cycle. An FP32
+flit brings one row a beat, and an FP16 or BF16 beat widens into two rows.
+Rows of a short flit beyond its element count still take their cycle, while
+the idle lanes hold their operand and stage registers and keep their write
+mask bits off.
+
+At the full rate of FP32 flits the ingress link carries one beat every cycle.
+When all flits leave on egress (each completes its group, or each is
+unreduced) the egress link is also busy every cycle. The lane pipeline never
+stalls. Issue waits for three reasons only: the four-cycle interval, a flit
+whose beats are not all staged, and a result buffer without room for the
+beats that the flits in flight can still produce (section 12.3).
+
+Configuration packets take an issue slot like flits. The throughput figure
+``flit_interval_cycles`` is the mean number of cycles between issued flits in
+steady state, with a limit of 4.0.
+
+3.3 Forwarding
+--------------
+
+Flit Q of slot ``s`` at issue distance ``d`` from flit P of the same slot
+reads the bank at the end of cycle ``1 + d + r`` for row ``r``, while P writes
+that row at the end of cycle ``8 + r``. For ``d`` of 7 or less the bank data
+is therefore stale, and Q must take P's row from the forward path. The table
+below gives the source of the sum that Q's stage A uses, for a P whose
+decision wrote the slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Distance
+     - Source of the sum
+     - Reason
+   * - 4
+     - Stage D register
+     - P's row is in stage D in the cycle that Q's row is in stage A
+   * - 5
+     - Write register
+     - P's row has moved on from stage D and has not yet landed
+   * - 6
+     - History entry 0
+     - P's row landed in the bank at the end of the previous cycle, after
+       Q's read
+   * - 7
+     - History entry 1
+     - P's row landed two cycles ago. Q's read falls on the edge of P's
+       write and is suppressed
+   * - 8
+     - Bank
+     - Q's read is one edge after P's write
+   * - 9 and more
+     - Bank
+     - Q's read is two or more edges after P's write
+
+Each forward source carries the slot, the row and whether its flit's decision
+wrote the slot. A source matches only a row of the same slot and row number
+whose flit wrote it. The newest matching source wins, although with an issue
+interval of four cycles two sources cannot match one row. A flit that meets
+a conflict or is rejected, a configuration packet and a completing flit write
+nothing, and each is a bubble to forwarding. The first contribution of a group
+loads its widened elements and ignores both the bank and the forward path.
+
+A macro read of a row at the edge at which the same row is written returns X,
+so the bank suppresses any read whose row and edge match its pending write.
+This happens only at distance 7, where the sum comes from history entry 1.
+
+The two Murphi models that check this pipeline and the group-table protocol
+are described in Protocol models.
+
+3.4 Result buffer and issue
+---------------------------
+
+The result buffer holds the egress beats of issued flits in issue order. At
+issue a flit reserves room for all the beats that it can produce (four for FP32,
+two for FP16 and BF16, the beats received for an unreduced flit, one for a
+read). At its decision a flit that produces nothing returns its reservation.
+Room is freed as each beat leaves the buffer. Unreduced beats and read
+responses can be written before the results of older flits, and they still
+leave behind them. The depth is derived in section 12.3.
+
+4 Group table
+=============
+
+4.1 Hash and slot mapping
+-------------------------
+
+The 32-bit group ID ``g`` is folded to a 6-bit index.
+
+.. code-block:: text
+
+   idx = g[5:0] ^ g[11:6] ^ g[17:12] ^ g[23:18] ^ g[29:24] ^ {4'b0, g[31:30]}
+
+The slot number equals the index. The table below gives where a slot's sums
+are kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Location
+   * - Accumulator bank
+     - ``idx[0]``
+   * - Rows of the slot
+     - ``4*idx[5:1]`` to ``4*idx[5:1] + 3`` of that bank
+   * - Row ``r``
+     - Elements ``8r`` to ``8r + 7`` as FP32 sums
+   * - Element ``8r + k``
+     - Lane ``k``, bits ``[32k+31:32k]`` of the row
+   * - Macro ``m`` of a bank
+     - Bits ``[64m+63:64m]`` of the row, so lanes ``2m`` and ``2m + 1``
+
+4.2 Table words
+---------------
+
+Each 64x64 macro holds one word per entry, as listed below. Bits that are not
+listed are written as 0 and not read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Macro
+     - Bits
+     - Field
+   * - Tag
+     - [31:0]
+     - Group ID
+   * - Tag
+     - [33:32]
+     - Format of the group
+   * - Tag
+     - [39:34]
+     - Element count of the group
+   * - Tag
+     - [45:40]
+     - Expected contributors, copied from ``EXPECT_COUNT[g[31:29]]`` at
+       allocation
+   * - Bitmap
+     - [31:0]
+     - Contributor bitmap, bit ``n`` for source ``n``
+   * - Bitmap
+     - [37:32]
+     - Arrival count
+
+Reset and a flush clear the 64 valid bits in one cycle, because they are
+flip-flops. The decision rules that use these words are given in Coloane-RED
+interface, section 6.1.
+
+5 Arithmetic
+============
+
+Elements are widened to FP32, each add is an FP32 add that rounds to
+nearest even, and a completed slot rounds once to its group's format. The
+table below gives the rules at each step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Step
+     - Rule
+   * - Widening
+     - FP16 and BF16 widen to FP32 exactly. A subnormal input is detected in
+       its own format before widening and becomes a zero of the same sign,
+       and FP32 inputs are treated the same way. Any NaN becomes 0x7FC00000.
+       Infinities are kept.
+   * - First contribution
+     - The sum is the widened element itself, bit for bit (-0 stays -0).
+       The lane adds the element to -0.0 (0x80000000), which returns it
+       unchanged.
+   * - Add
+     - ``sum = sum + element`` in arrival order. A sum that is subnormal
+       becomes a zero of the same sign. Exact zero sums follow IEEE 754
+       (x + -x = +0, -0 + -0 = -0). Any NaN operand, or inf + -inf, gives
+       0x7FC00000. Overflow gives infinity.
+   * - Completion
+     - The FP32 sum rounds to the group format with round to nearest even
+       (FP32 unchanged). A result that is subnormal in the output format
+       becomes a zero of the same sign. Overflow gives infinity.
+   * - NaN out
+     - FP32 0x7FC00000, FP16 0x7E00, BF16 0x7FC0
+   * - Unused elements
+     - Elements at or beyond the count are ignored on ingress and are zero
+       in a result
+
+Results are bit-exact with the reference model, which adds contributions in
+arrival order.
+
+6 Clocks, modes and resets
+==========================
+
+6.1 Clock and modes
+-------------------
+
+There is one clock, ``clk``, named ``core_clk`` in the constraints. The table
+below gives it in each mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SDC clock
+     - Port
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - ``scan_en``
+   * - ``func``
+     - ``core_clk``
+     - ``clk``
+     - 1111 ps
+     - 35 ps
+     - 8 ps
+     - 0 by case analysis
+   * - ``shift``
+     - ``core_clk``
+     - ``clk``
+     - 10000 ps
+     - 35 ps
+     - 8 ps
+     - 1 by case analysis
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with
+extracted parasitics and 5% OCV. The macros have a typical view only and
+carry a 10% derate. Figures that rest on them are estimates.
+
+6.2 Reset
+---------
+
+``rst_n`` is an asynchronous reset request, active low. It passes through
+``reset_sync``, two plain flip-flops without asynchronous reset, and leaves as
+the internal synchronous reset. Each flip-flop has a synchronous reset or
+none, because no ASAP7 scan flip-flop has an asynchronous reset. Datapath
+registers that are guarded by valid bits have no reset.
+
+While the internal reset is asserted, the following hold:
+
+- all control flip-flops are cleared, and all clock gates are open because
+  the reset is ORed into each gate enable,
+- ``ing_link_up``, ``egr_link_up``, ``ing_credit`` and ``egr_valid`` are 0,
+- ingress beats are ignored,
+- open groups, staged flits, results and egress beats in progress are
+  discarded,
+- the configuration registers return to their reset values.
+
+SRAM contents are not cleared, because the valid bits that guard them are
+flip-flops. ``ing_link_up`` and ``egr_link_up`` are registered copies of the
+inverted internal reset. Each falls at the third or fourth rising edge
+after ``rst_n`` falls and rises at the third or fourth rising edge after
+``rst_n`` rises. What each link partner sees is given in Coloane-RED
+interface, section 6.7.
+
+6.3 Minimum reset length
+------------------------
+
+``rst_n`` must be low for at least 8 cycles of a running clock. The deepest
+handshake that the reset must clear is the credit loop. A beat that the
+sender launched on a credit issued just before the reset must reach the port
+register while the internal reset is still asserted, so that it is discarded
+and not taken as the start of new traffic. The table below counts the cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Step
+     - Cycles
+   * - Two synchronizer stages
+     - 2
+   * - Sampling of the asynchronous ``rst_n``, one edge of uncertainty
+     - 1
+   * - Last credit pulse, already registered on ``ing_credit``
+     - 1
+   * - Longest supported sender turnaround
+     - 3
+   * - Ingress port register
+     - 1
+   * - Total
+     - 8
+
+All other state is cleared at the first edge of the internal reset, because
+the reset opens all clock gates. No pipeline has to be flushed through its
+stages, since the lane and egress registers are guarded by valid bits that
+clear at once. The egress handshake is shorter than the credit loop, because
+``egr_valid`` is low from that first edge and the replicator needs one cycle
+to see ``egr_link_up`` fall.
+
+7 Clock gating and scan
+=======================
+
+7.1 Clock gating
+----------------
+
+Each register group sits behind a ``clock_gate`` (ICGx1_ASAP7_75t_R with its
+SE pin on ``scan_en``), and at least 90% of all flip-flops are gated. Enables
+come from flip-flops one stage earlier, never from input ports or deep logic,
+because flit valid and element count decode arrive late at the gates. The
+internal reset is ORed into each enable. The ingress port registers are the
+only large ungated group, because their enable would be a port.
+
+Idle lanes are isolated by holding their operand and stage registers, not by
+logic in the adder path. The stage D, write and history registers shift on
+the common row valid whatever the lane activity, so that the forward tags in
+``forward_ctrl`` stay aligned with the data. The ``rclk`` and ``wclk`` pins of
+the macros of one bank come from one clock gate for that bank, and the two
+table macros share one gate.
+
+7.2 Scan
+--------
+
+Scan is full, with 16 chains balanced by length and ordered by placement. The
+RTL only declares ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``, so
+that the RTL, the netlist and the LEF have the same ports. Each flip-flop is
+swapped for its SDFH scan twin right after the floorplan, so that placement,
+timing and utilization see the scan cells, and the chains are stitched after
+placement. The first stage of the reset synchronizer never ends a chain, so
+that ``scan_out`` does not carry a value sampled from the asynchronous
+``rst_n``. Shift runs at 100 MHz with ``scan_en`` held at 1, and the clock
+gates are open through their SE pins.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is an L. Its bounding box is W by H with W = 1.6 H, and the
+north-east quarter (W/2 by H/2) is removed for the replicator. The first
+estimate is 200 um by 125 um, derived in section 12.1, and the figure is fixed
+at RTL freeze from the first synthesis. The die is a polygon only if all
+tools in the flow accept one. Otherwise it is the bounding box with a full
+placement and routing blockage over the notch.
+
+The sketch below shows the first placement, with north up and the first
+estimate of the outline.
+
+.. code-block:: text
+
+      125 +--------------------------------+
+          |         bank 0: 4 x 128x64     |
+          |         (two mirrored pairs)   |   notch
+          |                 round,      E->|   replicator
+          |                 packer      E->|
+     62.5 | staging              lanes     +-------------------------------+
+       W->| table (2 x 64x64)    forward, write register                   |
+       W->|                                      bank 1: 4 x 128x64        |
+        0 +----------------------------------------------------------------+
+          0          clk, rst_n, scan (south) 100                           200
+
+8.2 Macro placement
+-------------------
+
+The banks sit in the arms of the L and the lanes at the inner corner, where
+the read and write-back buses of both banks meet. The table below gives the
+place of each macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 40 32
+
+   * - Macros
+     - Count
+     - Place
+     - Orientation and pins
+   * - Bank 0, 128x64
+     - 4
+     - Along the north edge of the north-west arm, toward the inner corner
+     - Two mirrored pairs (R0 and MY), pin edges of a pair facing a shared
+       channel
+   * - Bank 1, 128x64
+     - 4
+     - Along the south edge of the south-east arm, toward the inner corner
+     - As bank 0
+   * - Tag and bitmap, 64x64
+     - 2
+     - Beside the staging buffer, near the west edge
+     - MY, pins facing east
+
+The hold buffers and bus repeaters of each pair sit in its channel, beside the
+pins that they serve. Each macro keeps a 2 um halo. The channel width is derived in section 12.5.
+Rounding and the egress packer sit at the east end of the north-west arm,
+against the notch edge.
+
+8.3 Pins and layers
+-------------------
+
+Pins are placed by edge as listed below. No pin is placed on any other edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 12 28
+
+   * - Edge
+     - Ports
+     - Layer
+     - Place
+   * - West
+     - ``ing_*`` (305 inputs, 2 outputs)
+     - M4
+     - Centred on the staging buffer
+   * - Notch, inner vertical edge
+     - ``egr_*`` (307 outputs, 1 input)
+     - M4 and M6
+     - Along the whole edge, facing the replicator
+   * - South
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[15:0]``,
+       ``scan_out[15:0]``
+     - M5
+     - ``clk`` below the inner corner, the rest beside it
+
+Signals use M1 to M7. M1 carries cell pins and the router works on M2 to M7.
+M8 and M9 carry power only.
+
+9 Power grid and IR drop
+========================
+
+The grid uses the layers in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Layer
+     - Direction
+     - Use
+   * - M1, M2
+     - Along the rows
+     - Standard-cell rails
+   * - M5, M6
+     - Vertical, horizontal
+     - Straps over the standard cells, M5 also over the macros' M4 supply
+       pins
+   * - M8
+     - Horizontal
+     - Power straps, power only
+   * - M9
+     - Vertical
+     - Power straps, power only. These are the block's supply pins
+
+Static IR drop is held within 3% per rail. For the analysis each 128x64 macro
+is estimated at 3.0 mW and each 64x64 macro at 1.5 mW, which is 27 mW for the
+ten macros or about 1.4 W/mm2 over the L of the first estimate. The
+standard-cell power comes from the full-load run.
+
+The switch feeds the block from bumps, not along whole straps, and the drop is
+judged with feed points only where an M9 strap passes under a bump of its
+rail. Each rail's bumps are 16 um pads on a 40 um square grid, and the two
+rails are offset by half a pitch in both directions. The M9 straps therefore
+alternate between the rails at a 20 um pitch on the bump columns, so that
+each bump over the L feeds a strap of its rail. Until the switch top
+fixes the bump origin, the IR run places a VDD bump centre at (20 um, 20 um)
+from the south-west corner and counts only bumps whose centres lie over the L.
+
+As a first estimate, a drop of 2.7% on M9 alone at 1.6 W/mm2 with bumps 50 um
+apart scales with the square of the pitch to about 1.7% at 40 um. That leaves
+about 1.3% for M8 and the layers below. The standard cells add to the power
+density, and the strap widths of M8 and M9 are set from the first full-load
+power figure, which is (to be filled from the first full-load run).
+
+10 Clock tree
+=============
+
+The tree is rooted at ``clk`` on the south edge below the inner corner. The
+trunk is estimated on M5 and M6, and each clock gate sits beside its
+registers. A bank's eight macro clock pins load 200 fF, while the largest ICG
+is rated for 92 fF and gives about 104 ps of slew at that load, against about
+60 ps at the registers. Each bank gate therefore drives one clock buffer for
+each macro, and the table gate drives one buffer for each of its two macros.
+The tree is built for a slew of about 60 ps at all clock pins at SS, and the
+skew between a bank's macro clock pins and the lane operand registers stays
+within the budget of section 12.4.
+
+11 Budgets
+==========
+
+The figures below are the specification's. The sign-off limits hold those
+that ``signoff`` measures, and the project scripts or the testbench
+measure the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 30 26
+
+   * - Item
+     - Figure
+     - Measured by
+   * - Clock period
+     - 1111 ps func, 10000 ps shift
+     - signoff
+   * - Clock uncertainty
+     - 35 ps setup, 8 ps hold
+     - signoff
+   * - Ingress input delay
+     - 500 ps
+     - signoff
+   * - ``egr_ready`` input delay
+     - 500 ps
+     - signoff
+   * - Egress output delay
+     - 445 ps
+     - signoff
+   * - ``ing_credit`` and ``ing_link_up`` output delay
+     - 555 ps
+     - signoff
+   * - Scan ports in shift
+     - 3000 ps in and out
+     - signoff
+   * - Throughput, ``flit_interval_cycles``
+     - 4.0 at most
+     - testbench, signoff goal
+   * - Uncontended result latency, ``result_latency_cycles``
+     - 11 cycles at most
+     - testbench, signoff goal
+   * - Static IR drop
+     - 3% per rail
+     - signoff
+   * - Top signal layer
+     - M7
+     - signoff
+   * - Utilization at RTL freeze
+     - 54% of the L
+     - project script
+   * - SLVT share
+     - 32% of cells at most
+     - project script
+   * - Gated flip-flops
+     - 90% at least
+     - project script
+   * - Idle standard-cell power, TT
+     - 15% of full load at most
+     - project script
+   * - Standard-cell power at 25% load with mixed formats, TT
+     - 40% of full load at most
+     - project script
+   * - Minimum ``rst_n`` length
+     - 8 cycles
+     - testbench
+
+12 Derived sizes and margins
+============================
+
+12.1 Outline
+------------
+
+With W = 1.6 H and the north-east quarter removed, the area of the L is
+
+.. code-block:: text
+
+   A_L = W*H - (W/2)*(H/2) = 0.75*W*H = 1.2*H^2
+
+Cells, counted as scan flip-flops, and macros fill 54% of the L, so
+
+.. code-block:: text
+
+   H = sqrt((A_cells + A_macros) / (0.54 * 1.2)),   W = 1.6*H
+
+The first estimate is worked in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure
+   * - Outline, first estimate
+     - 200 um x 125 um
+   * - Area of the L
+     - 18,750 um2
+   * - 54% of the L
+     - 10,125 um2
+   * - Eight 128x64 macros, 8.36 um x 33.6 um
+     - 2,247 um2
+   * - Two 64x64 macros, 8.36 um x 28 um
+     - 468 um2
+   * - Left for about 48,000 cells
+     - 7,410 um2, 0.154 um2 a cell
+   * - Scan swap, about 9,000 flip-flops at 0.073 um2
+     - 657 um2, 3.5 points, inside the 54%
+   * - Cell count from the first synthesis
+     - (to be filled from the first synthesis)
+   * - Cell area with scan flip-flops
+     - (to be filled from the first synthesis)
+   * - Outline at RTL freeze
+     - (to be filled from the first synthesis)
+
+The hold buffers of section 12.5 are added after the clock tree and come on
+top of the 54%.
+
+12.2 Staging and the credit loop
+--------------------------------
+
+Each staging beat is one credit. A beat that is on the ports in cycle ``a``
+is in the port register in ``a + 1`` and in staging from ``a + 2``. For FP32,
+beat ``r`` of a flit whose last beat is on the ports in cycle -1 is on the
+ports in cycle ``r - 4``, is read into the lanes in cycle ``2 + r`` and is
+freed at the end of that cycle. Its credit pulse is on ``ing_credit`` in cycle
+``3 + r``. A sender with turnaround ``t`` puts the next beat on the ports in
+cycle ``3 + r + t``, so the loop is ``7 + t`` cycles long.
+
+The loop must be covered by the credits to keep one beat every cycle, which
+FP32 flits at one every four cycles need. The table below gives the rate for
+each turnaround.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Turnaround
+     - Loop
+     - Rate with 8 credits
+     - Rate with 12 credits
+   * - 1 cycle (immediate)
+     - 8 cycles
+     - 4.0 cycles a flit
+     - 4.0 cycles a flit
+   * - 2 cycles (registered sender)
+     - 9 cycles
+     - 4.5 cycles a flit
+     - 4.0 cycles a flit
+   * - 3 cycles
+     - 10 cycles
+     - 5.0 cycles a flit
+     - 4.0 cycles a flit
+
+Eight beats sustain the rate only for a sender that uses a credit in the cycle
+that it arrives. A registered sender gets 8 beats in 9 cycles, or 4.5 cycles a
+flit. Twelve beats cover turnarounds of 1 to 3 cycles and leave two beats in
+hand at 3. FP16 and BF16 flits bring only two beats in four cycles and need
+fewer credits.
+
+12.3 Result buffer
+------------------
+
+A beat holds its reservation from issue in cycle 1 until it leaves the buffer.
+At one FP32 flit every four cycles, with each flit completing its group (an
+expected count of 1) and ``egr_ready`` high, the first flit's beats leave the
+buffer into the egress output register at the end of cycles 8 to 11 and are
+on the ports in cycles 9 to 12. The table below counts what is reserved when
+the fourth flit issues in cycle 13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Flit
+     - Issued in cycle
+     - Beats still reserved
+   * - First
+     - 1
+     - 0
+   * - Second
+     - 5
+     - 3
+   * - Third
+     - 9
+     - 4
+   * - Fourth, being issued
+     - 13
+     - 4
+   * - Total
+     -
+     - 11
+
+Eleven entries in front of the egress output register, or 12 beats counting
+it, are the least with which issue does not wait. The buffer is given 12 entries
+in front of the output register. The spare beat lets the room count be
+registered, which delays each release by one cycle. Unreduced flits and read
+responses do not hold a reservation longer than a result would, and FP16 and
+BF16 flits reserve two beats. FP32 results therefore set the depth.
+
+12.4 Read bus
+-------------
+
+A bank's read data must reach the lane operand registers in one cycle. The
+table below divides the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Clock period
+     - 1111
+   * - Setup uncertainty
+     - -35
+   * - Macro clock-to-output, 218 ps with the 10% derate
+     - -240
+   * - Operand register setup at SS
+     - -30
+   * - Clock skew, bank macro clock pins to lane operand registers
+     - -100
+   * - OCV of 5% on the clock and data paths
+     - -50
+   * - Left
+     - 656
+
+About 600 ps of this is given to the wire and repeaters, which covers a bus of
+up to about 100 um from a macro pin to an operand register. The remaining
+50 ps is kept as margin for the first placement. The floorplan keeps all
+read-bus routes within 100 um, which is why the banks sit in the arms next to
+the inner corner.
+
+12.5 Macro hold buffers
+-----------------------
+
+Each macro input needs about 50 ps of hold at all corners. There are 1,436
+macro inputs, 144 on each 128x64 macro and 142 on each 64x64 macro. With up to
+five hold buffers each (HB1xp67, 0.058 um2), the channels must leave room for
+about 7,200 buffers, or 420 um2. A channel serves two 128x64 macros and
+takes up to 1,440 buffers or 84 um2. At a local density of 60% this is a strip
+about 4.2 um wide along the 33.6 um macro edge. With the two 2 um halos the
+hold buffers alone need 8.2 um between the pin edges of a pair, so each
+channel is at least 9 um wide to leave room for the bus repeaters.
+
+12.6 Scan chains
+----------------
+
+With about 9,000 flip-flops on 16 chains, each chain holds about 560 cells and
+a full load takes about 5.6 us at 100 MHz. The measured figures are (to be
+filled after scan stitching).
+
+13 Verification
+===============
+
+13.1 Testbench runs
+-------------------
+
+The self-checking testbench compares each egress beat with the reference
+model. It is selected by a plusarg, and each run is named below by its value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Covers
+   * - ``test=workload``
+     - Sustained contribution traffic of mixed formats and group sizes at
+       full rate, registered sender, ``egr_ready`` high. Prints
+       ``FIGURE flit_interval_cycles`` and gives the full-load activity
+   * - ``test=latency``
+     - Isolated completing flits in each format. Prints
+       ``FIGURE result_latency_cycles``
+   * - ``test=idle``
+     - Link up, clock running, no traffic. Gives the idle activity
+   * - ``test=load25``
+     - 25% offered load with mixed formats. Gives the partial-load activity
+   * - ``test=forward``
+     - Same-slot flits at issue distances 4 to 9 in each format, with a
+       conflicting or rejected flit, a configuration packet or a completing
+       flit between two flits of one group
+   * - ``test=errors``
+     - Format 3, counts 0 and 33 to 63, type 3, duplicate source, format and
+       count mismatch, conflict, cut-short flits and stray beats
+   * - ``test=config``
+     - Every register read and write, ignored writes of 0 and above 32, the
+       expected-count table with mixed group sizes, and writes and flushes
+       behind a staged first contribution with egress stalled
+   * - ``test=backpressure``
+     - ``egr_ready`` low for random and long spans, staging full and credits
+       stopped, egress order
+   * - ``test=reset``
+     - Resets of exactly 8 cycles from a random state, in mid-traffic with
+       staging full and egress stalled, in each cycle of an ingress and an
+       egress flit, and a first beat in the first cycle ``ing_link_up`` is
+       high
+   * - ``test=count1``
+     - Expected count 1, with each flit completing at full rate. Prints
+       ``FIGURE flit_interval_cycles``
+   * - ``test=random``
+     - Random mix of all of the above with sender turnarounds of 1 to 3
+       cycles, gaps inside flits and operands near the subnormal and
+       overflow limits of each format
+
+The same runs are repeated on the synthesized and routed netlists (gate-level
+runs). Each counterexample found by the models in Protocol models becomes a
+case in ``test=forward`` or ``test=errors``.
+
+13.2 Project scripts
+--------------------
+
+The project's own scripts measure what ``signoff`` does not, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Script
+     - Checks
+   * - Scan shift simulation
+     - Shifts a pattern through all 16 chains of the stitched netlist at
+       100 MHz and compares it at ``scan_out``
+   * - Four-state reset simulation
+     - Icarus run with all flip-flops unknown and ``rst_n`` low for 8
+       cycles. Fails if ``ing_credit``, ``ing_link_up``, ``egr_valid`` or
+       ``egr_link_up`` is unknown afterwards
+   * - Floorplan target script
+     - Utilization of the placed scan netlist on the L, keep-outs, pin
+       sides, macro orientation, chains and routing layers
+   * - Skew
+     - Clock skew between each bank's macro clock pins and the lane operand
+       registers against section 12.4
+   * - SLVT share
+     - SLVT cells as a share of all cells
+   * - Gated share
+     - Flip-flops behind a clock gate as a share of all flip-flops
+   * - Power ratios
+     - Idle and 25%-load standard-cell power against full load at TT
+   * - IR feed points
+     - Writes the feed points from the bump grid for the sign-off IR run and
+       fails where a bump over the L has no strap of its rail under it
+
+Each script fails on a missing input, a crash or an unread report.
