@@ -458,7 +458,7 @@ def odd_packet(case, rng, groups=None):
 
 def case_workload():
     case = Case("workload", 101, noisy=False)
-    case.turnaround(2)
+    case.turnaround(3)
     expect = [4, 6, 3, 8, 5, 4, 2, 7]
     for address, value in enumerate(expect):
         case.write(address, value)
@@ -640,6 +640,17 @@ def case_errors():
             case.flit(TYPE_RESERVED, group, rng.getrandbits(5), fmt, count)
     case.read(0x22)
     case.read(0x23)
+
+    # subnormals flushed in the flit format, after each add and after rounding
+    case.write(1, 2)
+    subnormal_pairs = ((FORMAT_FP16, ((0x0600, 0x8400), (0x0200, 0x0400), (0x8200, 0x3C00))),
+                       (FORMAT_BF16, ((0x0040, 0x0080), (0x8001, 0x0000))),
+                       (FORMAT_FP32, ((0x00400000, 0x00800000), (0x00C00000, 0x80800000))))
+    for fmt, pairs in subnormal_pairs:
+        for first, second in pairs:
+            group = make_group(rng, 1, free_slot(case))
+            case.contribute(group, 0, fmt, 32, values=[first] * 32)
+            case.contribute(group, 1, fmt, 32, values=[second] * 32)
 
     # cut-short flits
     for fmt in (FORMAT_FP32, FORMAT_FP16, FORMAT_BF16, FORMAT_RESERVED):
