@@ -13,6 +13,7 @@ module accum_bank #(
   // Row 0 read at the end of the issue cycle
   input  logic         read_start,
   input  logic [4:0]   read_slot,
+  input  logic         read_collide,
 
   // Write-back from the lane write register
   input  logic         write_valid,
@@ -67,23 +68,15 @@ module accum_bank #(
   logic [6:0] write_address;
   logic       write_enable;
   logic       read_enable;
-  logic       collision;
-  logic       start_collision;
-  logic       sequence_collision;
 
-  assign write_address      = {write_slot[5:1], write_row};
-  assign write_enable       = write_valid & (write_slot[0] == BANK);
+  assign write_address = {write_slot[5:1], write_row};
+  assign write_enable  = write_valid & (write_slot[0] == BANK);
 
-  // The address follows the sequence register, so the late issue strobe
-  // drives only the read enable. Issue and the sequence never overlap.
-  assign read_address       = sequence_active ? {sequence_slot, sequence_row} : {read_slot, 2'd0};
-
-  // A row that lands at this edge is forwarded from history 1 instead, so
-  // the read is dropped rather than returning X from the macro.
-  assign start_collision    = write_enable & (write_address == {read_slot, 2'd0});
-  assign sequence_collision = write_enable & (write_address == {sequence_slot, sequence_row});
-  assign collision          = sequence_active ? sequence_collision : start_collision;
-  assign read_enable        = (read_start | sequence_active) & ~collision;
+  // The address follows the sequence register, so issue drives only the read
+  // enable. Issue and the sequence never overlap. A collision flagged at issue
+  // drops all four reads, because the rows land on the same edges.
+  assign read_address  = sequence_active ? {sequence_slot, sequence_row} : {read_slot, 2'd0};
+  assign read_enable   = (read_start | sequence_active) & ~read_collide;
 
   // ---------------------------------------------------------------------------
   // Macros

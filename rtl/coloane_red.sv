@@ -70,6 +70,7 @@ module coloane_red
   logic         issue;
   logic [5:0]   issue_slot;
   logic         issue_lanes;
+  logic         issue_collide;
   logic [2:0]   issue_need;
   logic         pending;
   logic [31:0]  flit_group;
@@ -88,6 +89,9 @@ module coloane_red
   logic [255:0] row_beat;
   logic [3:0]   result_free;
   logic         header_free;
+  logic         landing_wrote;
+  logic [5:0]   landing_slot;
+  logic [1:0]   landing_row;
 
   flit_ingress ingress (
     .clk           (clk),
@@ -105,9 +109,13 @@ module coloane_red
     .ing_link_up   (ing_link_up),
     .result_free   (result_free),
     .header_free   (header_free),
+    .landing_wrote (landing_wrote),
+    .landing_slot  (landing_slot),
+    .landing_row   (landing_row),
     .issue         (issue),
     .issue_slot    (issue_slot),
     .issue_lanes   (issue_lanes),
+    .issue_collide (issue_collide),
     .issue_need    (issue_need),
     .pending       (pending),
     .flit_group    (flit_group),
@@ -199,7 +207,7 @@ module coloane_red
   logic       round_valid;
   logic [1:0] round_format;
   logic [7:0] round_lanes;
-  logic [7:0] round_tag;
+  logic [6:0] round_tag;
   logic [3:0] alloc_place;
 
   // Row 0 enters the lanes in the decision cycle itself, so it takes the
@@ -211,28 +219,31 @@ module coloane_red
   assign row_complete = (row_number == 2'd0) ? (summing_now & complete_now) : (summing & complete);
 
   forward_ctrl forward (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .row_valid    (row_valid),
-    .row_number   (row_number),
-    .row_lanes    (row_lanes),
-    .row_slot     (flit_slot),
-    .row_format   (flit_format),
-    .row_short    (flit_short),
-    .row_base     (alloc_place),
-    .row_allocate (row_allocate),
-    .row_writes   (row_writes),
-    .row_complete (row_complete),
-    .sum_select   (sum_select),
-    .write_valid  (write_valid),
-    .write_slot   (write_slot),
-    .write_row    (write_row),
-    .write_lanes  (write_lanes),
-    .round_valid  (round_valid),
-    .round_format (round_format),
-    .round_lanes  (round_lanes),
-    .round_tag    (round_tag)
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .row_valid     (row_valid),
+    .row_number    (row_number),
+    .row_lanes     (row_lanes),
+    .row_slot      (flit_slot),
+    .row_format    (flit_format),
+    .row_short     (flit_short),
+    .row_base      (alloc_place),
+    .row_allocate  (row_allocate),
+    .row_writes    (row_writes),
+    .row_complete  (row_complete),
+    .sum_select    (sum_select),
+    .write_valid   (write_valid),
+    .write_slot    (write_slot),
+    .write_row     (write_row),
+    .write_lanes   (write_lanes),
+    .landing_wrote (landing_wrote),
+    .landing_slot  (landing_slot),
+    .landing_row   (landing_row),
+    .round_valid   (round_valid),
+    .round_format  (round_format),
+    .round_lanes   (round_lanes),
+    .round_tag     (round_tag)
   );
 
   // ---------------------------------------------------------------------------
@@ -248,33 +259,35 @@ module coloane_red
   assign read_start = issue & issue_lanes;
 
   accum_bank #(.BANK(1'b0)) bank_0 (
-    .clk         (clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .pending     (pending),
-    .read_start  (read_start & ~issue_slot[0]),
-    .read_slot   (issue_slot[5:1]),
-    .write_valid (write_valid),
-    .write_slot  (write_slot),
-    .write_row   (write_row),
-    .write_lanes (write_lanes),
-    .write_data  (write_sum),
-    .read_data   (bank_0_data)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .pending      (pending),
+    .read_start   (read_start & ~issue_slot[0]),
+    .read_slot    (issue_slot[5:1]),
+    .read_collide (issue_collide),
+    .write_valid  (write_valid),
+    .write_slot   (write_slot),
+    .write_row    (write_row),
+    .write_lanes  (write_lanes),
+    .write_data   (write_sum),
+    .read_data    (bank_0_data)
   );
 
   accum_bank #(.BANK(1'b1)) bank_1 (
-    .clk         (clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .pending     (pending),
-    .read_start  (read_start & issue_slot[0]),
-    .read_slot   (issue_slot[5:1]),
-    .write_valid (write_valid),
-    .write_slot  (write_slot),
-    .write_row   (write_row),
-    .write_lanes (write_lanes),
-    .write_data  (write_sum),
-    .read_data   (bank_1_data)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .pending      (pending),
+    .read_start   (read_start & issue_slot[0]),
+    .read_slot    (issue_slot[5:1]),
+    .read_collide (issue_collide),
+    .write_valid  (write_valid),
+    .write_slot   (write_slot),
+    .write_row    (write_row),
+    .write_lanes  (write_lanes),
+    .write_data   (write_sum),
+    .read_data    (bank_1_data)
   );
 
   // The slot register selects the bank, so only one mux level follows the macro.
@@ -312,7 +325,7 @@ module coloane_red
 
   logic         rounded_valid;
   logic [255:0] rounded_row;
-  logic [7:0]   rounded_tag;
+  logic [6:0]   rounded_tag;
 
   result_round #(.TAG_WIDTH(ROUND_TAG_BITS)) rounding (
     .clk         (clk),

@@ -15,7 +15,7 @@ package coloane_red_pkg;
   localparam int HEADER_FLITS   = 4;
   localparam int SLOTS          = 64;
   localparam int ISSUE_INTERVAL = 4;
-  localparam int ROUND_TAG_BITS = 8;
+  localparam int ROUND_TAG_BITS = 7;
 
   // ---------------------------------------------------------------------------
   // Header codes
@@ -71,5 +71,13 @@ package coloane_red_pkg;
   localparam logic [31:0] ADDRESS_OPEN_GROUPS  = 32'h0000_0023;
 
   localparam logic [5:0]  EXPECT_RESET         = 6'd32;
+
+  // ---------------------------------------------------------------------------
+  // Group table index
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [5:0] group_slot(input logic [31:0] group);
+    return group[5:0] ^ group[11:6] ^ group[17:12] ^ group[23:18] ^ group[29:24] ^ {4'd0, group[31:30]};
+  endfunction
 
 endpackage

@@ -73,7 +73,8 @@ module config_regs
   logic        closed;
 
   assign write_strobe = decided & (decision == DECIDE_WRITE);
-  assign expect_write = write_strobe & (flit_group[31:3] == 29'd0) & (write_data[5:0] != 6'd0) & (write_data[5:0] <= 6'd32) & (write_data[31:6] == 26'd0);
+  assign expect_write = write_strobe & (flit_group[31:3] == 29'd0)
+                      & (write_data[31:6] == 26'd0) & (write_data[5:0] != 6'd0) & (write_data[5:0] <= 6'd32);
   assign flush        = write_strobe & (flit_group == ADDRESS_FLUSH);
   assign opened       = decided & (decision == DECIDE_ALLOCATE) & ~complete;
   assign closed       = decided & (decision == DECIDE_ADD) & complete;

@@ -34,9 +34,9 @@ module egress_packer
 
   // Rounding unit, input side and output side
   input  logic         round_valid,
-  input  logic [7:0]   round_tag,
+  input  logic [6:0]   round_tag,
   input  logic [255:0] round_row,
-  input  logic [7:0]   round_tag_out,
+  input  logic [6:0]   round_tag_out,
 
   // Room for issue
   output logic [3:0]   alloc_place,
@@ -89,7 +89,9 @@ module egress_packer
   logic [2:0]              header_count;
   logic                    control_enable;
 
-  assign control_enable = pending | decide_stage | decided | copy_run | (result_free != 4'(RESULT_BEATS)) | egr_valid | round_valid | result_pending | pack_write | (copy_write != '0) | (copy_landed != '0);
+  assign control_enable = pending | decide_stage | decided | copy_run | (result_free != 4'(RESULT_BEATS))
+                        | egr_valid | round_valid | result_pending | pack_write
+                        | (copy_write != '0) | (copy_landed != '0);
 
   clock_gate control_gate (
     .clk       (clk),
@@ -162,12 +164,12 @@ module egress_packer
   // Output stage signals
   // ---------------------------------------------------------------------------
 
-  logic [3:0]   send_place;
-  logic [2:0]   beat_index;
-  logic         beat_ready;
-  logic         beat_arrives;
-  logic         beat_load;
-  logic         header_valid;
+  logic [3:0]              send_place;
+  logic [2:0]              beat_index;
+  logic                    beat_ready;
+  logic                    beat_arrives;
+  logic                    beat_load;
+  logic                    header_valid;
   logic [RESULT_BEATS-1:0] entry_ready;
   logic [RESULT_BEATS-1:0] send_hot;
 
@@ -181,12 +183,12 @@ module egress_packer
   // Header FIFO
   // ---------------------------------------------------------------------------
 
-  logic [31:0] header_group  [HEADER_FLITS];
-  logic [4:0]  header_source [HEADER_FLITS];
-  logic [1:0]  header_format [HEADER_FLITS];
-  logic [5:0]  header_count_of [HEADER_FLITS];
-  logic [1:0]  header_kind   [HEADER_FLITS];
-  logic [2:0]  header_beats  [HEADER_FLITS];
+  logic [31:0] header_group    [HEADER_FLITS];
+  logic [4:0]  header_source   [HEADER_FLITS];
+  logic [1:0]  header_format   [HEADER_FLITS];
+  logic [5:0]  header_elements [HEADER_FLITS];
+  logic [1:0]  header_kind     [HEADER_FLITS];
+  logic [2:0]  header_beats    [HEADER_FLITS];
   logic [1:0]  header_write;
   logic [1:0]  header_read;
   logic        header_push;
@@ -225,7 +227,7 @@ module egress_packer
     assign header_group[h]    = group;
     assign header_source[h]   = source;
     assign header_format[h]   = format;
-    assign header_count_of[h] = count;
+    assign header_elements[h] = count;
     assign header_kind[h]     = kind;
     assign header_beats[h]    = beats;
 
@@ -279,9 +281,9 @@ module egress_packer
       copy_landed <= copy_write;
 
       // Results, one cycle ahead of the rounded row
-      result_write   <= (round_valid & ((round_tag[7:6] == FORMAT_FP32) | round_tag[4])) ? one_hot(round_tag[3:0]) : '0;
+      result_write   <= (round_valid & ((round_tag[6:5] == FORMAT_FP32) | round_tag[4])) ? one_hot(round_tag[3:0]) : '0;
       result_pending <= round_valid;
-      pack_write     <= round_valid & (round_tag[7:6] != FORMAT_FP32) & ~round_tag[4];
+      pack_write     <= round_valid & (round_tag[6:5] != FORMAT_FP32) & ~round_tag[4];
 
       // Entry state
       for (int e = 0; e < RESULT_BEATS; e++) begin
@@ -333,7 +335,7 @@ module egress_packer
     pack_half <= round_row[127:0];
   end
 
-  assign result_beat = (round_tag_out[7:6] == FORMAT_FP32) ? round_row : {round_row[127:0], pack_half};
+  assign result_beat = (round_tag_out[6:5] == FORMAT_FP32) ? round_row : {round_row[127:0], pack_half};
   assign copy_beat   = (flit_type == TYPE_READ) ? {224'd0, read_value} : row_beat;
 
   for (genvar e = 0; e < RESULT_BEATS; e++) begin : entry
@@ -393,7 +395,7 @@ module egress_packer
       egr_group  <= header_group[header_read];
       egr_source <= header_source[header_read];
       egr_format <= header_format[header_read];
-      egr_count  <= header_count_of[header_read];
+      egr_count  <= header_elements[header_read];
     end
   end
 

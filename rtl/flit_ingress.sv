@@ -25,10 +25,16 @@ module flit_ingress
   input  logic [3:0]   result_free,
   input  logic         header_free,
 
+  // Row that reaches the lane write register next cycle
+  input  logic         landing_wrote,
+  input  logic [5:0]   landing_slot,
+  input  logic [1:0]   landing_row,
+
   // Issue cycle
   output logic         issue,
   output logic [5:0]   issue_slot,
   output logic         issue_lanes,
+  output logic         issue_collide,
   output logic [2:0]   issue_need,
   output logic         pending,
 
@@ -97,8 +103,9 @@ module flit_ingress
   assign port_config   = (port_type == TYPE_WRITE) | (port_type == TYPE_READ);
   assign port_short    = ~port_config & ((port_format == FORMAT_FP16) | (port_format == FORMAT_BF16));
   assign port_need     = port_config ? 3'd1 : (port_short ? 3'd2 : 3'd4);
-  assign port_eligible = (port_type == TYPE_CONTRIBUTE) & (port_format != FORMAT_RESERVED) & (port_count != 6'd0) & (port_count <= 6'd32);
-  assign port_slot     = port_group[5:0] ^ port_group[11:6] ^ port_group[17:12] ^ port_group[23:18] ^ port_group[29:24] ^ {4'd0, port_group[31:30]};
+  assign port_eligible = (port_type == TYPE_CONTRIBUTE) & (port_format != FORMAT_RESERVED)
+                       & (port_count != 6'd0) & (port_count <= 6'd32);
+  assign port_slot     = group_slot(port_group);
 
   // ---------------------------------------------------------------------------
   // Flit framing
@@ -155,7 +162,7 @@ module flit_ingress
   logic [31:0] queue_group    [QUEUE_FLITS];
   logic [4:0]  queue_source   [QUEUE_FLITS];
   logic [1:0]  queue_format   [QUEUE_FLITS];
-  logic [5:0]  queue_count_of [QUEUE_FLITS];
+  logic [5:0]  queue_elements [QUEUE_FLITS];
   logic [1:0]  queue_type     [QUEUE_FLITS];
   logic [5:0]  queue_slot     [QUEUE_FLITS];
   logic        queue_eligible [QUEUE_FLITS];
@@ -200,7 +207,7 @@ module flit_ingress
     assign queue_group[e]    = group;
     assign queue_source[e]   = source;
     assign queue_format[e]   = format;
-    assign queue_count_of[e] = count;
+    assign queue_elements[e] = count;
     assign queue_type[e]     = kind;
     assign queue_slot[e]     = hash;
     assign queue_eligible[e] = eligible;
@@ -261,16 +268,31 @@ module flit_ingress
   assign head_type   = queue_type[queue_read];
   assign head_beats  = queue_beats[queue_read];
   assign issue_need  = (head_type == TYPE_WRITE) ? 3'd0 : head_beats;
-  assign issue_slot  = queue_slot[queue_read];
-  assign issue_lanes = queue_eligible[queue_read] & ~queue_cut[queue_read];
 
   // Issue is decided one cycle ahead and registered, so that the macro read
   // enables and every unit behind them start from a flip-flop. The head may
   // close in the deciding cycle, so its state is taken from the port side
   // then. Buffer room can only grow by the next cycle.
+  logic       head_written;
+  logic [5:0] slot_next;
+  logic       eligible_next;
+  logic       cut_next;
+  logic       lanes_next;
+  logic       collide_next;
+
+  assign head_written    = beat_start & (queue_write == queue_read);
   assign head_closing    = ((close_cut | close_full) & (open_entry == queue_read)) | (close_single & (queue_write == queue_read));
   assign head_done_next  = head_done | head_closing;
-  assign head_type_next  = (close_single & (queue_write == queue_read)) ? port_type : head_type;
+  assign head_type_next  = head_written ? port_type : head_type;
+  assign slot_next       = head_written ? port_slot : queue_slot[queue_read];
+  assign eligible_next   = head_written ? port_eligible : queue_eligible[queue_read];
+  assign cut_next        = head_closing ? (close_cut & (open_entry == queue_read)) : queue_cut[queue_read];
+  assign lanes_next      = eligible_next & ~cut_next;
+
+  // A flit that issues seven cycles after a flit of its slot that writes
+  // would read each row at the edge that lands it. Its four bank reads are
+  // dropped, and every row comes from history 1 instead.
+  assign collide_next    = landing_wrote & (landing_row == 2'd0) & (landing_slot == slot_next);
 
   always_comb begin
     if (close_single & (queue_write == queue_read)) begin
@@ -312,6 +334,9 @@ module flit_ingress
       stage_head     <= 4'd0;
       interval       <= 2'd0;
       issue          <= 1'b0;
+      issue_slot     <= 6'd0;
+      issue_lanes    <= 1'b0;
+      issue_collide  <= 1'b0;
       credit_pending <= 5'd0;
       ing_credit     <= 1'b0;
       pending        <= 1'b0;
@@ -369,6 +394,11 @@ module flit_ingress
 
       // Issue interval
       issue <= issue_next;
+      if (issue_next) begin
+        issue_slot    <= slot_next;
+        issue_lanes   <= lanes_next;
+        issue_collide <= collide_next;
+      end
       if (issue) begin
         interval <= 2'(ISSUE_INTERVAL - 1);
       end else if (interval != 2'd0) begin
@@ -403,7 +433,7 @@ module flit_ingress
       flit_group      <= queue_group[queue_read];
       flit_source     <= queue_source[queue_read];
       flit_format     <= queue_format[queue_read];
-      flit_count      <= queue_count_of[queue_read];
+      flit_count      <= queue_elements[queue_read];
       flit_type       <= head_type;
       flit_slot       <= issue_slot;
       flit_eligible   <= issue_lanes;
@@ -475,7 +505,7 @@ module flit_ingress
       read_index <= wrap_add(stage_head, head_offset);
       read_half  <= 1'b0;
       row_number <= 2'd0;
-      row_lanes  <= lanes_of(queue_count_of[queue_read], 2'd0);
+      row_lanes  <= lanes_of(queue_elements[queue_read], 2'd0);
     end else if (sequence_active & (sequence_step != 2'd3)) begin
       read_index <= wrap_add(flit_first_beat, read_offset);
       read_half  <= flit_short & next_step[0];

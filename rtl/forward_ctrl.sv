@@ -30,11 +30,16 @@ module forward_ctrl
   output logic [1:0]  write_row,
   output logic [7:0]  write_lanes,
 
+  // Row in the stage D register, in the write register next cycle
+  output logic        landing_wrote,
+  output logic [5:0]  landing_slot,
+  output logic [1:0]  landing_row,
+
   // Rounding, aligned with the stage D register
   output logic        round_valid,
   output logic [1:0]  round_format,
   output logic [7:0]  round_lanes,
-  output logic [7:0]  round_tag
+  output logic [6:0]  round_tag
 );
 
   // ---------------------------------------------------------------------------
@@ -225,9 +230,13 @@ module forward_ctrl
   assign write_row    = row[WRITE];
   assign write_lanes  = lanes[WRITE];
 
+  assign landing_wrote = wrote[REGISTER];
+  assign landing_slot  = slot[REGISTER];
+  assign landing_row   = row[REGISTER];
+
   assign round_valid  = finish[REGISTER];
   assign round_format = format[REGISTER];
   assign round_lanes  = lanes[REGISTER];
-  assign round_tag    = {format[REGISTER], row[REGISTER], place[REGISTER]};
+  assign round_tag    = {format[REGISTER], row[REGISTER][0], place[REGISTER]};
 
 endmodule

@@ -155,7 +155,8 @@ module group_table
       complete_now = expect_count == 6'd1;
     end else if (entry_group != flit_group) begin
       decision_now = DECIDE_CONFLICT;
-    end else if ((entry_format != flit_format) | (entry_count != flit_count) | ((entry_bitmap & source_bit) != 32'd0)) begin
+    end else if ((entry_format != flit_format) | (entry_count != flit_count)
+                 | ((entry_bitmap & source_bit) != 32'd0)) begin
       decision_now = DECIDE_REJECT;
     end else begin
       decision_now = DECIDE_ADD;
