@@ -7,8 +7,9 @@ Coloane-RED plan review
 
 The plan was reviewed against the requirements before any design work. Each
 finding was shown with a concrete failing case, and the specification now
-carries its fix. The table below gives the findings R1 to R10. A run named
-in the last column is planned until it has landed with a passing result.
+carries its fix. The table below gives the findings R1 to R10. A test or run
+is marked as passing only when it has run on the RTL with a passing result,
+and the others are planned.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +19,7 @@ in the last column is planned until it has landed with a passing result.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
      - Status
    * - R1
      - Flit P of a slot issues in cycle 1 and its row 0 lands in the bank at
@@ -27,10 +28,11 @@ in the last column is planned until it has landed with a passing result.
        At distance 7 the read meets the write on one edge and returns X
      - High
      - Distances 4 to 7 take the sum from stage D, the write register or a
-       two-entry history, distances from 8 use the bank, and a read on the
-       edge of its row's write is suppressed (Coloane-RED specification, section 3.3)
+       two-entry history, distances from 8 use the bank, and the bank reads
+       of a flit at distance 7 are dropped (Coloane-RED specification,
+       section 3.3)
      - ``test=forward``, pipeline model in Protocol models
-     - Planned
+     - Passes
    * - R2
      - Flit A of group G1 writes slot s, flit B of G2 meets a conflict on s
        four cycles later, and flit C of G1 follows B by four cycles. C
@@ -41,7 +43,7 @@ in the last column is planned until it has landed with a passing result.
      - Each forward source carries its decision, and only a flit that
        wrote the slot can match (Coloane-RED specification, section 3.3)
      - ``test=forward``, pipeline model in Protocol models
-     - Planned
+     - Passes
    * - R3
      - With staging full and the sender at zero credits, a reset of the
        block alone empties staging and returns no credit. The link stays
@@ -53,27 +55,27 @@ in the last column is planned until it has landed with a passing result.
        replicator drops a partial flit when ``egr_link_up`` falls
        (Coloane-RED interface, sections 3.2 and 6.7)
      - ``test=reset``
-     - Planned
+     - Passes
    * - R4
      - A gate whose enable register clears in the first reset cycle stops
        the clock of its flip-flops, which keep their power-up values. Valid
        bits and ``egr_valid`` can leave reset set
      - High
-     - The internal reset is ORed into each gate enable (Coloane-RED specification,
-       section 7.1)
-     - Gate-level runs, the four-state reset simulation, ``test=reset``
-     - Planned
+     - The internal reset is ORed into each gate enable (Coloane-RED
+       specification, section 7.1)
+     - ``test=reset``, four-state reset simulation, gate-level runs
+     - ``test=reset`` passes. The others are planned
    * - R5
      - The sender pauses inside an FP32 flit, and the flit issues two
        cycles after its header. Row 2 is then taken from a staging entry
        that still holds an older flit
      - High
      - A flit issues only when all of its beats are staged, and a flit cut
-       short by the next ``ing_first`` is rejected (Coloane-RED interface, section 6.3).
-       Latency is counted from the last beat (Coloane-RED specification, section 3.1)
-     - ``test=random`` (gaps inside flits), ``test=errors`` (cut-short
-       flits)
-     - Planned
+       short by the next ``ing_first`` is rejected (Coloane-RED interface,
+       section 6.3). Latency is counted from the last beat (Coloane-RED
+       specification, section 3.1)
+     - ``test=errors`` (pauses inside flits, cut-short flits)
+     - Passes
    * - R6
      - A write of the expected count or a flush, decoded at ingress, acts
        before a first contribution that waits in staging. The group opens
@@ -81,8 +83,8 @@ in the last column is planned until it has landed with a passing result.
      - Medium
      - Configuration packets take an issue slot and act at their decision
        (Coloane-RED interface, sections 4.1 and 6.4)
-     - ``test=config``
-     - Planned
+     - ``test=config``, message model in Protocol models
+     - Passes
    * - R7
      - With the M9 straps as pins, the IR check feeds each strap along its
        length and leaves out the drop along M9. At 1.6 W/mm2 with bumps 50 um
@@ -91,28 +93,28 @@ in the last column is planned until it has landed with a passing result.
      - Feed points only where M9 straps pass under a bump (16 um pads, a
        40 um grid per rail, rails offset by half a pitch), and M8 and M9
        sized for it (Coloane-RED specification, section 9)
-     - The sign-off IR run, with its feed points in the run record
-     - Planned. The flow run comes later
+     - Sign-off IR run, with its feed points in the run record
+     - Planned
    * - R8
      - Scan swapped in after placement adds about 0.073 um2 for each of
        about 9,000 flip-flops, or 3.5 points of utilization. Hold buffers at
        the 1,436 macro inputs add about 7,000 cells later
      - Medium
      - Scan swap right after the floorplan, the outline sized on scan
-       cells, and hold-buffer room in the macro channels (Coloane-RED specification,
-       sections 12.1 and 12.5)
-     - The floorplan target script
-     - Planned. The flow run comes later
+       cells, and hold-buffer room in the macro channels (Coloane-RED
+       specification, sections 12.1 and 12.5)
+     - Floorplan target script
+     - Planned
    * - R9
      - A bank's eight macro clock pins load 200 fF, while the largest ICG is
        rated for 92 fF and gives 104 ps of slew at that load, against 60 ps
        at the registers
      - Medium
-     - The bank gate drives one clock buffer for each macro (Coloane-RED specification,
-       section 10)
-     - The first clock-tree run (slew at macro clock pins), sign-off clock
+     - The bank gate drives one clock buffer for each macro (Coloane-RED
+       specification, section 10)
+     - First clock-tree run (slew at macro clock pins), sign-off clock
        checks
-     - Planned. The flow run comes later
+     - Planned
    * - R10
      - Room in the result buffer is reserved at issue and freed about ten
        cycles later as beats leave. When every flit completes its group, a
@@ -120,10 +122,10 @@ in the last column is planned until it has landed with a passing result.
        four cycles
      - Medium
      - The buffer holds 12 beats in front of the egress output register, so
-       issue never waits while ``egr_ready`` is high (Coloane-RED specification,
-       section 12.3)
-     - ``test=count1``
-     - Planned
+       issue never waits while ``egr_ready`` is high (Coloane-RED
+       specification, section 12.3)
+     - ``test=count1`` and ``test=workload``, 4.00 cycles a flit in both
+     - Passes
 
 2 Later changes
 ===============
@@ -139,7 +141,7 @@ reviewed the same way. The table below gives the cases S1 to S4.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
      - Status
    * - S1
      - One global expected-contributor register serves all groups. When
@@ -148,20 +150,19 @@ reviewed the same way. The table below gives the cases S1 to S4.
        count of 8 completes with a partial sum
      - High
      - An expected-count table of eight registers selected by
-       ``g[31:29]`` and copied into the entry at allocation (Coloane-RED interface,
-       section 4.2)
-     - ``test=config``, ``test=random``
-     - Planned
+       ``g[31:29]`` and copied into the entry at allocation (Coloane-RED
+       interface, section 4.2)
+     - ``test=config``
+     - Passes
    * - S2
-     - With eight staging beats and a registered sender, the credit loop is
-       9 cycles long. The sender gets 8 beats in 9 cycles, and FP32 traffic
-       falls to 4.5 cycles a flit
+     - With eight staging beats and a sender turnaround of 3 cycles, the
+       credit loop is 9 cycles long. The sender gets 8 beats in 9 cycles,
+       and FP32 traffic falls to 4.5 cycles a flit
      - High
      - 12 staging beats and 12 credits, with sender turnarounds of 1 to 3
        cycles supported (Coloane-RED specification, section 12.2)
-     - ``test=workload`` (registered sender), ``test=random`` (turnarounds
-       1 to 3)
-     - Planned
+     - ``test=workload`` at a turnaround of 3 cycles, 4.00 cycles a flit
+     - Passes
    * - S3
      - An FP16 sum that rounds into the FP16 subnormal range is left
        subnormal, and an FP16 subnormal input widens to a normal FP32 value,
@@ -170,8 +171,9 @@ reviewed the same way. The table below gives the cases S1 to S4.
      - Subnormals are detected in the flit format before widening, in FP32
        after each add, and in the output format after rounding
        (Coloane-RED specification, section 5)
-     - ``test=random`` (operands near the subnormal limits)
-     - Planned
+     - Subnormal pairs in ``test=errors`` (FP16 0x0600 + 0x8400 gives
+       0x0000)
+     - Passes
    * - S4
      - Sender behaviour while ``ing_link_up`` is low was undefined. A beat
        sent during reset could be taken and credited, or a credit owed
@@ -181,5 +183,75 @@ reviewed the same way. The table below gives the cases S1 to S4.
      - Sender rules, every beat ignored while ``ing_link_up`` is low, owed
        credits cancelled by reset, and stray beats dropped with their
        credit returned (Coloane-RED interface, sections 3 and 6.3)
-     - ``test=reset``, ``test=errors`` (stray beats)
-     - Planned
+     - ``test=reset``, with beats driven while ``ing_link_up`` is low
+     - Passes
+
+3 Protocol model findings
+=========================
+
+The protocol models in Protocol models found the cases below, each in the
+model run or broken variant named with it. Each changed the specification,
+and a testbench case covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - M1
+     - Pipeline model, ``no_history1`` and ``read_always``. Flit Q issues
+       7 cycles after a flit of its slot that writes, and each of its bank
+       reads falls on the edge that writes the same row. The macro returns
+       X even where history 1 supplies the sum
+     - High
+     - All four bank reads of a flit at distance 7 are dropped, and its
+       rows take their sums from history entry 1 (Coloane-RED
+       specification, section 3.3)
+     - ``test=forward``, distance 7 in each format
+     - Passes
+   * - M2
+     - Message model, ``retry_blocks``. G0 holds the entry. A G1 flit meets
+       the conflict, and its source holds its G0 flit until G1 is accepted,
+       so neither group completes
+     - High
+     - A sender keeps sending its other flits while a flit waits for retry
+       (Coloane-RED interface, section 3.2)
+     - ``test=forward``, a conflicting flit between flits of a group that
+       then completes
+     - Passes
+   * - M3
+     - Message model, ``late_after_flush``. A flush discards G0 while a G0
+       contribution is on its way. That contribution opens a new G0 that
+       never completes, and every G1 flit is returned for retry
+     - Medium
+     - ``FLUSH`` is a recovery action, used only when no contribution of
+       an open group is on its way (Coloane-RED interface, section 6.4)
+     - ``test=config``, flushes behind staged first contributions and the
+       contributions after them
+     - Passes
+   * - M4
+     - Message model, ``late_duplicate``. A duplicate that arrives after G0
+       completed opens a new G0 that never completes and blocks G1
+     - Medium
+     - None in the block, which cannot tell it from a new round. The
+       outcome is specified (Coloane-RED interface, section 6.2)
+     - ``test=forward``, a contribution after the completing flit of its
+       group
+     - Passes
+   * - M5
+     - Pipeline model, correct design with row writes to a free entry
+       treated as dead. A completing flit clears the valid bit while its own
+       rows and the last row of the flit before it are still in flight,
+       so writes or reads gated by the valid bit lose a contribution
+     - High
+     - Bank writes, read skips and forward matches follow the decision of
+       each flit, carried with its rows (Coloane-RED specification,
+       section 3.3)
+     - ``test=forward``, completing flits at distances 8 and 9 with 32
+       elements
+     - Passes

@@ -139,8 +139,12 @@ block:
    writes travel in-band and act in arrival order, and no wait is needed
    before the contributions that follow.
 6. Contributions follow. A read of any register returns on egress in order.
+   A flit that leaves as kind 1 is sent again later by its source, whose
+   other flits keep flowing meanwhile (Coloane-RED interface, section 3.2).
 
-Between jobs, a write of ``FLUSH`` discards all open groups.
+A write of ``FLUSH`` discards all open groups. It is meant for recovery and
+may be sent only when no contribution of an open group is still on its way
+(Coloane-RED interface, section 6.4).
 
 7 Reset
 =======

@@ -273,9 +273,10 @@ result. The arithmetic is specified in Coloane-RED specification, section 5.
 The staging buffer holds 12 beats, and the sender holds one credit for each
 free beat. A beat is accepted when ``ing_valid`` is high in a cycle in which
 ``ing_link_up`` is high. The block sends exactly one pulse on ``ing_credit``
-for every beat that it accepts, whether the beat is staged and later freed or
-dropped as a stray beat. A beat is freed when its flit has read it out of
-staging, and a pulse may come several cycles after the event that owes it.
+for every beat that it accepts, whether the beat is staged or dropped as a
+stray beat. The credits of a staged flit are owed when the flit issues, and
+the credit of a stray beat at once. At most one pulse leaves a cycle, so a
+pulse may come several cycles after the event that owes it.
 Beats that are ignored because ``ing_link_up`` is low return no credit. A
 reset cancels all pulses still owed, and the sender clears its credits when
 ``ing_link_up`` falls. Both sides count from 12 again after the rise.
@@ -297,7 +298,14 @@ The sender must follow these rules:
 - when ``ing_link_up`` falls it stops, clears its credits and abandons any
   partial flit,
 - it sends the beats of one flit in order, and starts the next flit only
-  with ``ing_first``.
+  with ``ing_first``,
+- it sends a flit that left as kind 1 again later, and keeps sending its
+  other flits in the meantime.
+
+The last rule is needed for progress. A sender that held its other flits
+behind a flit waiting for retry could hold back the contribution that
+completes the group in the way, and that group would then keep its entry for
+ever (section 6.1).
 
 The block ignores any beat in a cycle in which ``ing_link_up`` is low. A
 beat sent without a credit is outside this specification.
@@ -431,9 +439,20 @@ A beat is transferred at a rising edge at which ``egr_valid`` and
 ``egr_ready`` are both high. Once ``egr_valid`` is high, the beat and its
 header are held until they are taken, except through a reset.
 ``egr_valid`` never depends on ``egr_ready`` through logic alone, and
-``egr_ready`` may change in any cycle. ``egr_valid`` may be low between beats
-of one flit (a result in FP16 or BF16 always has one such cycle). The
-replicator must not expect the beats of a flit in consecutive cycles.
+``egr_ready`` may change in any cycle.
+
+``egr_valid`` may be low between beats of one flit, and the replicator must
+not expect the beats of a flit in consecutive cycles. The output register is
+loaded only with a beat that is in the result buffer or is written into it in
+that cycle. After a beat is taken, ``egr_valid`` is therefore low in each
+cycle before the next beat of the flit is ready. The beats of an FP32 flit of
+any kind are ready one a cycle, so they leave in consecutive cycles while
+``egr_ready`` stays high. The second beat of an FP16 or BF16 flit, result or
+unreduced, is ready two cycles after its first. If the first beat leaves as
+soon as it is ready, one cycle without a beat follows it (cycle 11 of an
+uncontended result in Coloane-RED specification, section 3.1). If the first
+beat waits a cycle or more, for ``egr_ready`` or behind an earlier flit, the
+second beat follows it directly.
 
 6 Outcomes
 ==========
@@ -503,7 +522,9 @@ on egress.
 
 In a conflict the group that allocated first keeps the slot until it
 completes or is flushed. Each flit of the other group leaves as kind 1 until
-then, and its next flit after that allocates the slot.
+then, and its next flit after that allocates the slot. The group that holds
+the slot completes only if its senders keep sending while their other flits
+wait for retry (section 3.2).
 
 6.2 Same slot at short distances
 --------------------------------
@@ -517,9 +538,13 @@ conflicting or rejected flit, a configuration packet or a completing flit
 between two contributions of one group changes nothing in their sums.
 
 After a group completes, the next contribution of the same group opens a new
-group with the expected count in force at its decision, and its sums start
-from its own elements.
-The same holds after a flush.
+instance of the group with the expected count in force at its decision, and
+its sums start from its own elements. The same holds after a flush. A
+duplicate is recognized only while its group is open. A duplicate that
+arrives after its group completed (a late duplicate) opens a new instance,
+because the block cannot tell it from the first contribution of a new round
+with the same group ID. That instance waits for the expected count and keeps
+its entry until then.
 
 6.3 Malformed flits and beats
 -----------------------------
@@ -574,15 +599,22 @@ the outcomes below.
    * - Read behind a write to the same register
      - Returns the written value, or the old value if the write was ignored
 
+``FLUSH`` is a recovery action. It must be written only when no contribution
+of an open group is still on its way to the block. A contribution that
+arrives after the flush opens a new instance of its group (section 6.2). That
+instance waits for contributions that were already counted before the flush,
+so it may never complete, and every flit of another group on its entry then
+leaves as kind 1 until the next flush.
+
 6.5 Egress backpressure
 -----------------------
 
 While ``egr_ready`` is low, the beat on the ports is held and later beats wait
-in the result buffer. When the buffer lacks room for the beats that a flit
-could produce, issue waits, the staging buffer fills and credits stop. The
-sender then stops. No beat is lost, duplicated or reordered, and traffic resumes
-when ``egr_ready`` rises. While ``egr_ready`` stays high, issue never waits
-for the result buffer.
+in the result buffer. When the result buffer or its header FIFO lacks room
+for what a flit could produce, issue waits, the staging buffer fills and
+credits stop. The sender then stops. No beat is lost, duplicated or reordered,
+and traffic resumes when ``egr_ready`` rises. While ``egr_ready`` stays high,
+issue never waits for either of them.
 
 6.6 Egress order
 ----------------

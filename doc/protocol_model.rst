@@ -154,7 +154,9 @@ specification.
    write register holds row ``r`` of the same slot from a flit whose decision wrote the slot.
    These are the flits at distance 4 to 7, whose data is forwarded. Without the skip, a flit at
    distance 7 reads the row on the edge that writes it, which the macro model reports as an
-   error. The skip depends only on earlier decisions, so it is known at issue.
+   error. The skip depends only on earlier decisions, so it is known at issue. The RTL drops the
+   reads only at distance 7, the one distance where a read meets a write on one edge. At 4 to 6
+   the reads land before the write and their data is not used.
 3. Forward match. A forward source matches on slot, row and a write flag that is set by an
    allocation or contribution that does not complete. At an issue interval of 4 or more at most
    one source matches, so the order of priority is never used.
@@ -179,7 +181,8 @@ specification.
 ==========
 
 Each counterexample below is given as a short trace. Times in the pipeline traces count from the
-issue of the first flit.
+issue of the first flit. The bench cases of the message-model traces are in the run
+``test=config``, and those of the pipeline-model traces in ``test=forward``.
 
 Retry deadlock (message model, ``retry_blocks``). Source 0 sends G0, which allocates entry 0 with
 an expected count of 2. Source 1 sends G1, which meets G0 on entry 0 and returns for retry. Source

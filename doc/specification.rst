@@ -38,7 +38,7 @@ A flit passes through the five units in the order of the table below.
      - Function
    * - Flit decode and staging
      - ``flit_ingress``
-     - 12-beat staging buffer in flip-flops
+     - 12-beat staging buffer and 12-entry flit queue in flip-flops
      - Port registers, credit return, header decode, cut-short and stray
        beats, issue, widening of elements to FP32
    * - Group table
@@ -56,7 +56,7 @@ A flit passes through the five units in the order of the table below.
      - Four-cycle FP32 add loop with the forward mux
    * - Output rounding and egress packer
      - ``result_round``, ``egress_packer``
-     - 12-beat result buffer in flip-flops
+     - 12-beat result buffer and 4-entry header FIFO in flip-flops
      - Rounding once to the flit format, packing rows into beats, egress
        order and the valid/ready link
 
@@ -69,10 +69,11 @@ steps are in ``element_widen``, ``adder_lane`` and ``result_round``.
 ===========
 
 Beats enter on the west edge into ungated port registers and are written into
-the staging buffer, which returns one credit for each beat that it frees. A
-flit is issued only when all of its beats are staged, because the sender may
-pause inside a flit. Issue is in arrival order and at most once every four
-cycles.
+the staging buffer, which holds 12 beats. The header of each flit waits in a
+flit queue of 12 entries. A flit is issued only when all of its beats are
+staged, because the sender may pause inside a flit. Issue is in arrival order
+and at most once every four cycles. The credits for the beats of a flit are
+returned from its issue on, one pulse a cycle.
 
 At issue the group ID is hashed to a slot, and the group table and row 0 of
 the slot's accumulator rows are read in the same cycle, because the slot is
@@ -81,13 +82,16 @@ flit's decision is taken. A contribution that is accepted sends its four rows,
 one a cycle, into the eight adder lanes, each row paired with the bank's sums
 for that row. The lanes add in four cycles, and the sum either goes back to
 the bank through the write register or, when the flit completes its group,
-goes straight to rounding and into the result buffer.
+goes to rounding and into the result buffer.
 
-A flit that is rejected or that meets a conflict is copied from staging into
-the result buffer unchanged, and its bank read data is discarded. A
-configuration packet acts on ``config_regs`` at its decision, and a read puts
-one response beat into the result buffer. The egress packer drains the result
-buffer in issue order onto the notch edge.
+Every flit reads its beats out of staging in the four cycles after issue,
+whatever its decision. A flit that is rejected or that meets a conflict
+is copied into the result buffer during those cycles, beat by beat, and its
+bank read data is discarded. It is not kept in staging until it leaves,
+because that would hold back its credits and lengthen the credit loop
+(section 12.2). A configuration write acts on ``config_regs`` after its
+decision, and a read puts one response beat into the result buffer. The
+egress packer drains the result buffer in issue order onto the notch edge.
 
 The read bus of each bank is 256 bits wide and runs from the macros in the arm
 of the L to the lanes at the inner corner. The write-back bus carries the same
@@ -102,76 +106,68 @@ mask.
 
 The table below follows a flit that completes its group with no other traffic.
 Cycle 0 is the cycle in which the last beat of the flit is in the ingress port
-register, so that beat is on the ports in cycle -1. A row is "in" a stage
-register in the cycle after the edge that loaded it.
+register, so that beat is on the ports in cycle -1. A step given for a cycle
+is computed in that cycle and registered at its end.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 46 46
+   :widths: 10 90
 
    * - Cycle
-     - FP32 (four beats)
-     - FP16 and BF16 (two beats)
+     - Step
    * - -1
-     - Beat 3 on the ingress ports
-     - Beat 1 on the ingress ports
+     - Last beat on the ingress ports
    * - 0
-     - Beat 3 in the port register, written into staging at the end of the
-       cycle
-     - Beat 1 in the port register, written into staging at the end of the
-       cycle
+     - Last beat in the port register, written into staging at the end of the
+       cycle. The flit is now complete, and its issue is decided and
+       registered
    * - 1
-     - Issue. Hash, group table read and bank read of row 0 at the end of the
-       cycle
-     - Same as FP32
+     - Issue. The group table and row 0 of the bank are read at the end of
+       the cycle, and beat 0 is loaded from staging into the staging row
+       register
    * - 2
-     - Tag compare and decision. Row 0 (beat 0) widened and loaded with the
-       bank data into the lane operand registers. Bank read of row 1
-     - Same as FP32, with row 0 taken from bits [127:0] of beat 0
+     - Tag compare and decision. Row 0 is widened and loaded, with its bank
+       data, into the lane operand registers. Beat 0 is copied into its
+       entry of the result buffer
    * - 3
-     - Stage A of row 0, which holds the forward mux
-     - Same as FP32
-   * - 4 to 5
-     - Stages B and C of row 0. Rows 1 to 3 follow one cycle apart
-     - Same as FP32. Rows 2 and 3 come from beat 1
-   * - 6
-     - Stage D of row 0, registered at the end of the cycle
-     - Same as FP32
+     - The registered decision acts: table write-back, valid bits, status
+       counters, a configuration write or flush, and the header push into
+       the header FIFO. Row 0 is in stage A, which holds the forward mux
+   * - 4 to 6
+     - Stages B, C and D of row 0. Rows 1 to 3 follow one cycle apart
    * - 7
      - Row 0 in the stage D register, rounded at the end of the cycle
-     - Row 0 rounded to FP16 or BF16 at the end of the cycle
    * - 8
-     - Row 0 packed into the egress output register
-     - Row 1 rounded
+     - FP32: row 0 loaded into the egress output register. FP16 and BF16:
+       row 0 loaded into the pack register while row 1 rounds
    * - 9
-     - First result beat on the egress ports (latency 10)
-     - Rows 0 and 1 packed into the egress output register
+     - FP32: first result beat on the egress ports. FP16 and BF16: rows 0
+       and 1 packed into the egress output register
    * - 10
-     - Result beat 1 on the ports
-     - First result beat on the egress ports (latency 11)
-   * - 11
-     - Result beat 2 on the ports
-     - No beat, row 3 rounds
-   * - 12
-     - Result beat 3, the last, on the ports
-     - Result beat 1, the last, on the ports
+     - FP16 and BF16: first result beat on the egress ports
+
+An FP32 flit loads beats 1 to 3 into the staging row register at the ends of
+cycles 2 to 4, one beat for each row. An FP16 or BF16 flit loads beat 0 for
+rows 0 and 1 and beat 1 for rows 2 and 3, and each row takes 128 bits of its
+beat, the low half first.
 
 The result latency is the cycle of the first result beat on the egress ports
 minus the cycle of the last ingress beat of the completing flit on the ingress
 ports, with no contention. It is 10 cycles for FP32 and 11 cycles for FP16 and
-BF16 against a limit of 11. The two-beat formats have no cycle in hand.
-The FP16 and BF16 result has one idle cycle between its two beats (cycle 11),
-because beat 1 waits for row 3.
+BF16 against a limit of 11, so the two-beat formats have no cycle in hand. An
+FP32 result is on the ports in cycles 9 to 12. An FP16 or BF16 result has its
+second beat on the ports in cycle 12, because rows 2 and 3 round in cycles 9
+and 10.
 
 A contribution that does not complete leaves its rows in the bank. Row ``r``
-enters the write register at the end of cycle ``7 + r`` and is written into
-the macro at the end of cycle ``8 + r``.
+is in the write register in cycle ``8 + r`` and is written into the macro at
+the end of that cycle.
 
 The group table is read at the end of cycle 1, compared in cycle 2 and written
-back by the end of cycle 3. The next issue reads the table at the end of cycle
-5 at the earliest, and each lookup sees the update of the flit before it. The
-valid bits are flip-flops and change at the decision, which lets a completing
-flit free its entry for the next issue slot.
+back at the end of cycle 3, together with the valid bits. The next issue reads
+the table at the end of cycle 5 at the earliest, so each lookup sees the
+update of the flit before it. The valid bits are flip-flops, which lets a
+completing flit free its entry for the next issue slot.
 
 3.2 Throughput
 --------------
@@ -186,9 +182,9 @@ mask bits off.
 At the full rate of FP32 flits the ingress link carries one beat every cycle.
 When all flits leave on egress (each completes its group, or each is
 unreduced) the egress link is also busy every cycle. The lane pipeline never
-stalls. Issue waits for three reasons only: the four-cycle interval, a flit
-whose beats are not all staged, and a result buffer without room for the
-beats that the flits in flight can still produce (section 12.3).
+stalls. Issue waits only for the four-cycle interval, for a head flit whose
+beats are not all staged, and for room in the result buffer and header FIFO
+(section 3.4).
 
 Configuration packets take an issue slot like flits. The throughput figure
 ``flit_interval_cycles`` is the mean number of cycles between issued flits in
@@ -213,7 +209,8 @@ decision wrote the slot.
      - Reason
    * - 4
      - Stage D register
-     - P's row is in stage D in the cycle that Q's row is in stage A
+     - P's row is in the stage D register in the cycle that Q's row is in
+       stage A
    * - 5
      - Write register
      - P's row has moved on from stage D and has not yet landed
@@ -223,26 +220,36 @@ decision wrote the slot.
        Q's read
    * - 7
      - History entry 1
-     - P's row landed two cycles ago. Q's read falls on the edge of P's
-       write and is suppressed
-   * - 8
+     - P's row landed two cycles ago. Q's read would fall on the edge of
+       P's write, and it is dropped
+   * - 8 and more
      - Bank
-     - Q's read is one edge after P's write
-   * - 9 and more
-     - Bank
-     - Q's read is two or more edges after P's write
+     - Q's read is one or more edges after P's write
 
-Each forward source carries the slot, the row and whether its flit's decision
-wrote the slot. A source matches only a row of the same slot and row number
-whose flit wrote it. The newest matching source wins, although with an issue
-interval of four cycles two sources cannot match one row. A flit that meets
-a conflict or is rejected, a configuration packet and a completing flit write
-nothing, and each is a bubble to forwarding. The first contribution of a group
+Each forward source carries the slot, the row and a write flag. The write
+flag is set by the decision of the flit itself (an allocation or a
+contribution that does not complete) and travels down the pipeline with its
+rows. A source matches only a row of the same slot and row number whose write
+flag is set. With an issue interval of four cycles or more, at most one
+source can match a row. Flits that meet a conflict, are rejected or complete
+their group carry a clear write flag, and a configuration packet sends no
+rows, so each is a bubble to forwarding. The first contribution of a group
 loads its widened elements and ignores both the bank and the forward path.
 
+Bank writes, read skips and forward matches take the write flag of the flit
+that owns the row, never the valid bit of the entry. A completing flit clears
+the valid bit at the end of its cycle 3, while its own rows 1 to 3 and the
+last rows of the flit before it are still in the pipeline.
+
 A macro read of a row at the edge at which the same row is written returns X,
-so the bank suppresses any read whose row and edge match its pending write.
-This happens only at distance 7, where the sum comes from history entry 1.
+and the macro model reports such a read whether or not its data is used. A
+read of row ``r`` meets P's write of row ``r`` only at distance 7, and then
+for all four rows. The bank therefore applies one rule. In the cycle in which
+the issue of a flit is decided, the stage D register is checked, and if it
+holds row 0 of the same slot with its write flag set, all four bank reads of
+the flit are dropped. Each of its rows then takes its sum from history
+entry 1. At distances 4 to 6 the reads take place before the write edge and
+their data is replaced by the forward path. No other read is dropped.
 
 The two Murphi models that check this pipeline and the group-table protocol
 are described in Protocol models.
@@ -250,13 +257,24 @@ are described in Protocol models.
 3.4 Result buffer and issue
 ---------------------------
 
-The result buffer holds the egress beats of issued flits in issue order. At
-issue a flit reserves room for all the beats that it can produce (four for FP32,
-two for FP16 and BF16, the beats received for an unreduced flit, one for a
-read). At its decision a flit that produces nothing returns its reservation.
-Room is freed as each beat leaves the buffer. Unreduced beats and read
+The result buffer holds the egress beats of issued flits in issue order, in 12
+entries in front of the egress output register. A header FIFO of 4 entries
+holds the header of each egress flit. When the issue of a flit is decided, the
+registered room count must cover every beat that the flit can produce (four
+for an FP32 contribution, two for FP16 and BF16, the beats received for an
+unreduced flit, one for a read and none for a write), and a flit that can
+produce a beat also needs a free header entry. The room is taken when the
+registered decision pushes the header in cycle 3, and only by a flit that
+produces output. A contribution that does not complete takes none. An entry
+is freed when its beat is loaded into the egress output register. Issues are
+at least four cycles apart, so the header of the previous flit is always
+pushed before the next issue is decided.
+
+Rounded rows are written into their entries, and a row that completes a beat
+while the output register is free goes straight into the output register as
+well, which saves a cycle on an uncontended result. Unreduced beats and read
 responses can be written before the results of older flits, and they still
-leave behind them. The depth is derived in section 12.3.
+leave behind them. The depths are derived in section 12.3.
 
 4 Group table
 =============
@@ -325,7 +343,10 @@ listed are written as 0 and not read.
 
 Reset and a flush clear the 64 valid bits in one cycle, because they are
 flip-flops. The decision rules that use these words are given in Coloane-RED
-interface, section 6.1.
+interface, section 6.1. The same document gives the rules that keep the table
+live, which are the sender retry rule (section 3.2), the outcome of a late
+duplicate (section 6.2) and the use of ``FLUSH`` for recovery only
+(section 6.4).
 
 5 Arithmetic
 ============
@@ -767,20 +788,22 @@ The first estimate is worked in the table below.
 The hold buffers of section 12.5 are added after the clock tree and come on
 top of the 54%.
 
-12.2 Staging and the credit loop
---------------------------------
+12.2 Staging, flit queue and credit loop
+----------------------------------------
 
-Each staging beat is one credit. A beat that is on the ports in cycle ``a``
-is in the port register in ``a + 1`` and in staging from ``a + 2``. For FP32,
-beat ``r`` of a flit whose last beat is on the ports in cycle -1 is on the
-ports in cycle ``r - 4``, is read into the lanes in cycle ``2 + r`` and is
-freed at the end of that cycle. Its credit pulse is on ``ing_credit`` in cycle
-``3 + r``. A sender with turnaround ``t`` puts the next beat on the ports in
-cycle ``3 + r + t``, so the loop is ``7 + t`` cycles long.
+Each staging beat is one credit. Take an FP32 flit that is issued in cycle
+``I`` while the link carries one beat a cycle. Its beat ``k`` is in the port
+register in cycle ``I - 4 + k``, is loaded into the staging row register at
+the end of cycle ``I + k``, and its credit pulse is on ``ing_credit`` in cycle
+``I + 1 + k``. A sender with turnaround ``t`` puts the next beat on that
+credit on the ports in cycle ``I + 1 + k + t``, and the beat is in the port
+register one cycle later. The loop from one beat in the port register to the
+next beat on the same credit is therefore ``6 + t`` cycles, which is 9 cycles
+at the longest supported turnaround of 3 (the beat is in the port register in
+cycle ``I + 5 + k``).
 
-The loop must be covered by the credits to keep one beat every cycle, which
-FP32 flits at one every four cycles need. The table below gives the rate for
-each turnaround.
+FP32 flits at one every four cycles need one beat every cycle, so the credits
+must cover the loop. The table below gives the rate for each turnaround.
 
 .. list-table::
    :header-rows: 1
@@ -790,63 +813,89 @@ each turnaround.
      - Rate with 8 credits
      - Rate with 12 credits
    * - 1 cycle (immediate)
+     - 7 cycles
+     - 4.0 cycles a flit
+     - 4.0 cycles a flit
+   * - 2 cycles
      - 8 cycles
      - 4.0 cycles a flit
      - 4.0 cycles a flit
-   * - 2 cycles (registered sender)
+   * - 3 cycles
      - 9 cycles
      - 4.5 cycles a flit
      - 4.0 cycles a flit
-   * - 3 cycles
-     - 10 cycles
-     - 5.0 cycles a flit
-     - 4.0 cycles a flit
 
-Eight beats sustain the rate only for a sender that uses a credit in the cycle
-that it arrives. A registered sender gets 8 beats in 9 cycles, or 4.5 cycles a
-flit. Twelve beats cover turnarounds of 1 to 3 cycles and leave two beats in
-hand at 3. FP16 and BF16 flits bring only two beats in four cycles and need
-fewer credits.
+Nine beats cover every supported turnaround, and the 12 beats that are built
+leave three in hand at a turnaround of 3. FP16 and BF16 flits bring only two
+beats in four cycles and need fewer credits.
 
-12.3 Result buffer
-------------------
+The credits of a flit are owed at its issue and are not held until its beats
+have been read. An FP16 or BF16 flit reads beat 1 for row 3 at the end of
+cycle ``I + 3``, one cycle after the pulse for that beat. No staged beat is
+read later than the cycle after its pulse, while a beat sent on that pulse by
+an immediate sender is written into staging at the end of the second cycle
+after it, so a staging entry is never overwritten before its last read.
+Unreduced flits are copied into the result buffer as their rows read them.
+Keeping them in staging until they leave would hold each of their credits at
+least three cycles longer, because a beat is loaded into the egress output
+register no earlier than the end of cycle ``I + 3 + k``, and that would use up
+the beats in hand.
 
-A beat holds its reservation from issue in cycle 1 until it leaves the buffer.
-At one FP32 flit every four cycles, with each flit completing its group (an
-expected count of 1) and ``egr_ready`` high, the first flit's beats leave the
-buffer into the egress output register at the end of cycles 8 to 11 and are
-on the ports in cycles 9 to 12. The table below counts what is reserved when
-the fourth flit issues in cycle 13.
+The header of each staged flit waits in the flit queue until the flit issues.
+Each queued flit holds at least one staging beat whose credit is owed only at
+its issue, so the 12 credits limit the queue to 12 flits and it cannot
+overflow.
+
+12.3 Result buffer and header FIFO
+----------------------------------
+
+The issue of a flit in cycle ``I`` is decided in cycle ``I - 1`` against the
+registered room count, which includes the loads into the egress output
+register up to the end of cycle ``I - 2``. Take FP32 flits at one every four
+cycles, each completing its group (an expected count of 1), with ``egr_ready``
+high. A flit issued in cycle ``J`` takes its room at the end of cycle
+``J + 2``, and its beats are loaded into the output register at the ends of
+cycles ``J + 7`` to ``J + 10``. The table below counts the beats held when the
+issue of flit ``I`` is decided.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 30 25 45
 
    * - Flit
      - Issued in cycle
-     - Beats still reserved
-   * - First
-     - 1
-     - 0
-   * - Second
-     - 5
-     - 3
-   * - Third
-     - 9
-     - 4
-   * - Fourth, being issued
-     - 13
-     - 4
+     - Beats held in cycle ``I - 1``
+   * - Third before
+     - ``I - 12``
+     - 0, loaded at the ends of ``I - 5`` to ``I - 2``
+   * - Second before
+     - ``I - 8``
+     - 4, the first load is at the end of ``I - 1``
+   * - Previous
+     - ``I - 4``
+     - 4, room taken at the end of ``I - 2``
+   * - Being decided
+     - ``I``
+     - 4 needed
    * - Total
      -
-     - 11
+     - 12
 
-Eleven entries in front of the egress output register, or 12 beats counting
-it, are the least with which issue does not wait. The buffer is given 12 entries
-in front of the output register. The spare beat lets the room count be
-registered, which delays each release by one cycle. Unreduced flits and read
-responses do not hold a reservation longer than a result would, and FP16 and
-BF16 flits reserve two beats. FP32 results therefore set the depth.
+Twelve entries in front of the output register are the least with which issue
+never waits while ``egr_ready`` is high, and the buffer is built with exactly
+that number. FP16 and BF16 results need two beats each, and unreduced flits
+and read responses leave sooner than results (an unreduced FP32 flit is on the
+ports in cycles ``I + 4`` to ``I + 7``), so FP32 results set the depth.
+
+A header is pushed at the end of cycle ``J + 2`` and popped when the last beat
+of its flit is loaded into the output register, which is at the end of cycle
+``J + 10`` for a result in any format. When the issue of flit ``I`` is
+decided, only the flits issued in ``I - 8`` and ``I - 4`` can still hold
+headers, so the new flit makes three. The FIFO is built with four entries,
+which keeps its pointers a power of two, so issue never waits for it while
+``egr_ready`` is high. While egress is stalled, four one-beat read responses
+fill it before the result buffer is full, and issue then waits for a header
+entry.
 
 12.4 Read bus
 -------------
@@ -917,26 +966,29 @@ model. It is selected by a plusarg, and each run is named below by its value.
      - Covers
    * - ``test=workload``
      - Sustained contribution traffic of mixed formats and group sizes at
-       full rate, registered sender, ``egr_ready`` high. Prints
+       full rate, sender turnaround of 3 cycles, ``egr_ready`` high. Prints
        ``FIGURE flit_interval_cycles`` and gives the full-load activity
    * - ``test=latency``
-     - Isolated completing flits in each format. Prints
-       ``FIGURE result_latency_cycles``
+     - Isolated completing flits in each format and at each turnaround.
+       Prints ``FIGURE result_latency_cycles``, the worst case
    * - ``test=idle``
      - Link up, clock running, no traffic. Gives the idle activity
    * - ``test=load25``
      - 25% offered load with mixed formats. Gives the partial-load activity
    * - ``test=forward``
-     - Same-slot flits at issue distances 4 to 9 in each format, with a
-       conflicting or rejected flit, a configuration packet or a completing
-       flit between two flits of one group
+     - Same-slot flits at issue distances 4 to 9 in each format, with 32
+       and 11 elements, and a conflicting or rejected flit, a read or a
+       completing flit between two flits of one group
    * - ``test=errors``
      - Format 3, counts 0 and 33 to 63, type 3, duplicate source, format and
-       count mismatch, conflict, cut-short flits and stray beats
+       count mismatch, conflict, cut-short flits, stray beats, pauses inside
+       flits, and pairs of operands whose sums are subnormal in the flit
+       format or in FP32
    * - ``test=config``
      - Every register read and write, ignored writes of 0 and above 32, the
-       expected-count table with mixed group sizes, and writes and flushes
-       behind a staged first contribution with egress stalled
+       expected-count table with mixed group sizes, writes and flushes
+       behind a staged first contribution with egress stalled, and the
+       contributions after a flush
    * - ``test=backpressure``
      - ``egr_ready`` low for random and long spans, staging full and credits
        stopped, egress order
@@ -944,18 +996,43 @@ model. It is selected by a plusarg, and each run is named below by its value.
      - Resets of exactly 8 cycles from a random state, in mid-traffic with
        staging full and egress stalled, in each cycle of an ingress and an
        egress flit, and a first beat in the first cycle ``ing_link_up`` is
-       high
+       high. Random beats are driven while ``ing_link_up`` is low
    * - ``test=count1``
-     - Expected count 1, with each flit completing at full rate. Prints
+     - Expected count 1 in mixed formats, each flit completing at full
+       rate, sender turnaround of 2 cycles. Prints
        ``FIGURE flit_interval_cycles``
    * - ``test=random``
      - Random mix of all of the above with sender turnarounds of 1 to 3
-       cycles, gaps inside flits and operands near the subnormal and
-       overflow limits of each format
+       cycles, gaps inside flits, resets of 8 to 12 cycles and operands near
+       the subnormal and overflow limits of each format. It runs with seeds
+       1 and 2
 
-The same runs are repeated on the synthesized and routed netlists (gate-level
-runs). Each counterexample found by the models in Protocol models becomes a
-case in ``test=forward`` or ``test=errors``.
+Each counterexample found by the models in Protocol models is a case in
+``test=forward``, ``test=errors`` or ``test=config``. Every run passes on the
+RTL. The same runs are to be repeated on the synthesized and routed netlists,
+which have not been run yet. The table below gives the figures that the RTL
+runs print.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Run
+     - Measured
+     - Limit
+   * - ``flit_interval_cycles``
+     - ``test=workload``
+     - 4.00
+     - 4.0
+   * - ``flit_interval_cycles``
+     - ``test=count1``
+     - 4.00
+     - 4.0
+   * - ``result_latency_cycles``
+     - ``test=latency``
+     - 11
+     - 11
 
 13.2 Project scripts
 --------------------

@@ -807,7 +807,46 @@ def case_config():
         case.read(0x23)
         case.ready(READY_HIGH)
     case.read_all()
+    protocol_model_traces(case)
+    case.read_all()
     case.finish()
+
+
+def protocol_model_traces(case):
+    """The counterexamples of the group-table model, replayed at the ports."""
+    rng = case.rng
+    case.write(0x10, 0)
+    case.write(3, 2)
+    for fmt in (FORMAT_FP32, FORMAT_FP16):
+        # retry: the returned flit waits while its sender sends its other flit
+        held = make_group(rng, 3, free_slot(case))
+        blocked = same_slot_group(rng, held)
+        case.contribute(held, 0, fmt, 32)
+        case.contribute(blocked, 1, fmt, 32)
+        case.contribute(held, 1, fmt, 32)
+        case.contribute(blocked, 1, fmt, 32)
+        case.contribute(blocked, 0, fmt, 32)
+        case.read(0x23)
+
+        # late duplicate after completion opens a new instance
+        group = make_group(rng, 3, free_slot(case))
+        case.contribute(group, 4, fmt, 32)
+        case.contribute(group, 5, fmt, 32)
+        case.contribute(group, 5, fmt, 32)
+        case.contribute(same_slot_group(rng, group), 6, fmt, 32)
+        case.read(0x23)
+        case.write(0x10, 0)
+        case.read(0x23)
+
+        # flush between two contributions of one group
+        group = make_group(rng, 3, free_slot(case))
+        case.contribute(group, 7, fmt, 32)
+        case.write(0x10, 0)
+        case.contribute(group, 8, fmt, 32)
+        case.contribute(same_slot_group(rng, group), 9, fmt, 32)
+        case.read(0x23)
+        case.write(0x10, 0)
+        case.read(0x23)
 
 
 def case_backpressure():
