@@ -1,0 +1,134 @@
+# =============================================================================
+# Makefile : coloane_red flow, sign-off and model targets
+# =============================================================================
+
+NUM_CORES   := 4
+DESIGN_JSON := design.json
+WORK_HOME   := build/flow
+RESULTS     := $(WORK_HOME)/results/asap7/coloane_red/base
+KEYS        := $(WORK_HOME)/keys
+SIGNOFF     := signoff/coloane_red.toml
+
+export NUM_CORES
+
+read_json   = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(DESIGN_JSON)
+RTL_FILES  := $(shell $(read_json) files)
+
+# The platform sets DONT_USE_CELLS itself, so the list must come from make's
+# command line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+       WORK_HOME=$(WORK_HOME) DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(NUM_CORES) \
+       DONT_USE_CELLS='$(DONT_USE)'
+
+OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
+
+.PHONY: all synth floorplan gp place check-floorplan check-flow timing early bench model cases clean-flow FORCE
+
+all: place
+
+# =============================================================================
+# Flow stages
+# =============================================================================
+
+# Each stage has a key file holding the hash of its inputs, rewritten only
+# when that hash changes. Stages depend on keys, so they rerun when content
+# changes and never for a date alone. ORFS's own date checks are bypassed
+# through its do- targets.
+define write_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+SYNTH_INPUTS     = $(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc flow/flow.sdc flow/config.mk
+FLOORPLAN_INPUTS = $(KEYS)/synth.key $(RESULTS)/1_2_yosys.v flow/config.mk flow/outline.tcl \
+                   flow/floorplan.tcl flow/macro_place.tcl flow/pdn.tcl flow/scan_swap.tcl
+GP_INPUTS        = $(KEYS)/floorplan.key flow/config.mk flow/global_place_post.tcl flow/scan_stitch.tcl
+PLACE_INPUTS     = $(KEYS)/gp.key flow/config.mk flow/detail_place_post.tcl
+
+$(KEYS)/synth.key: FORCE
+	$(call write_key,$(SYNTH_INPUTS),$(DONT_USE))
+
+$(KEYS)/floorplan.key: $(KEYS)/synth.done FORCE
+	$(call write_key,$(FLOORPLAN_INPUTS))
+
+$(KEYS)/gp.key: $(KEYS)/floorplan.done FORCE
+	$(call write_key,$(GP_INPUTS))
+
+$(KEYS)/place.key: $(KEYS)/gp.done FORCE
+	$(call write_key,$(PLACE_INPUTS))
+
+$(KEYS)/synth.done: $(KEYS)/synth.key
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+# The outline is sized from the synthesized netlist before ORFS reads it.
+$(KEYS)/floorplan.done: $(KEYS)/floorplan.key
+	SYNTH_ODB=$(RESULTS)/1_synth.odb OUTLINE_FILE=$(WORK_HOME)/outline.mk $(OPENROAD) flow/outline.tcl
+	$(ORFS) do-floorplan
+	touch $@
+
+$(KEYS)/gp.done: $(KEYS)/gp.key
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(KEYS)/place.done: $(KEYS)/place.key
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+synth:     $(KEYS)/synth.done
+floorplan: $(KEYS)/floorplan.done
+gp:        $(KEYS)/gp.done
+place:     $(KEYS)/place.done
+
+clean-flow:
+	rm -rf $(WORK_HOME)
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+# Checks run on the database of STAGE: place by default, gp in CI.
+STAGE ?= place
+STAGE_DB_floorplan := $(RESULTS)/2_floorplan.odb
+STAGE_DB_gp        := $(RESULTS)/3_3_place_gp.odb
+STAGE_DB_place     := $(RESULTS)/3_place.odb
+STAGE_DB           := $(STAGE_DB_$(STAGE))
+
+check-floorplan: $(STAGE)
+	CHECK_DB=$(STAGE_DB) CHECK_STAGE=$(STAGE) $(OPENROAD) scripts/check_floorplan.tcl
+
+# ORFS's run target gives the script its corners and paths, and drops the exit
+# status in a pipe, so the verdict is read from the log.
+check-flow: $(STAGE)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow CHECK_DB=$(notdir $(STAGE_DB))
+	grep -q '^check_flow: all checks pass' $(WORK_HOME)/logs/asap7/coloane_red/base/check_flow.log
+
+# Timing of one mode with placement parasitics: make timing MODE=shift
+MODE ?= func
+timing: $(STAGE)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(MODE)_$(STAGE) \
+	  CHECK_DB=$(notdir $(STAGE_DB)) TIMING_SDC=$(CURDIR)/constraints/$(MODE).sdc
+
+early: $(STAGE)
+	signoff run $(SIGNOFF) --early $(STAGE_DB) --out $(WORK_HOME)/early
+
+bench:
+	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+# Targets that sign-off does not measure (own-checks)
+-include scripts/checks.mk
+
+# =============================================================================
+# Models
+# =============================================================================
+
+model:
+	$(MAKE) -C model/protocol
+
+cases:
+	python3 model/reference/gen_cases.py
+
+FORCE:
