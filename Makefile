@@ -132,3 +132,5 @@ cases:
 	python3 model/reference/gen_cases.py
 
 FORCE:
+
+-include ci.mk
