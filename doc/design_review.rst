@@ -103,8 +103,9 @@ and the others are planned.
      - Scan swap right after the floorplan, the outline sized on scan
        cells, and hold-buffer room in the macro channels (Coloane-RED
        specification, sections 12.1 and 12.5)
-     - Floorplan target script
-     - Planned
+     - Floorplan target script on the placed scan netlist (run
+       ``place-first-rtl``: 12,110 scan flip-flops, 53.68% of the L)
+     - Passes
    * - R9
      - A bank's eight macro clock pins load 200 fF, while the largest ICG is
        rated for 92 fF and gives 104 ps of slew at that load, against 60 ps

@@ -61,7 +61,7 @@ the shape.
    * - Item
      - Figure
    * - Bounding box
-     - W x H, (to be filled from the first synthesis)
+     - 219.456 um x 137.160 um (run ``place-first-rtl``)
    * - Notch
      - W/2 x H/2 at the north-east corner
    * - Inner corner
@@ -185,7 +185,7 @@ below gives the ports and figures for the switch top's scan controller.
    * - Port budgets in shift
      - 3000 ps in and out
    * - Chain length
-     - About 560 cells, (to be filled after scan stitching)
+     - 756 or 757 cells (run ``place-first-rtl``)
 
 All clock gates are open while ``scan_en`` is high.
 

@@ -778,12 +778,12 @@ The first estimate is worked in the table below.
      - 7,410 um2, 0.154 um2 a cell
    * - Scan swap, about 9,000 flip-flops at 0.073 um2
      - 657 um2, 3.5 points, inside the 54%
-   * - Cell count from the first synthesis
-     - (to be filled from the first synthesis)
-   * - Cell area with scan flip-flops
-     - (to be filled from the first synthesis)
-   * - Outline at RTL freeze
-     - (to be filled from the first synthesis)
+   * - Cell count from the first synthesis (run ``first-synthesis``)
+     - 58,375 cells, 12,110 flip-flops
+   * - Cell area with scan flip-flops (run ``place-first-rtl``)
+     - 8,612 um2, with macros 11,327 um2
+   * - Outline from the synthesized netlist (run ``place-first-rtl``)
+     - 219.456 um x 137.160 um, L core 21,054 um2, 53.80%
 
 The hold buffers of section 12.5 are added after the clock tree and come on
 top of the 54%.
@@ -945,9 +945,10 @@ channel is at least 9 um wide to leave room for the bus repeaters.
 12.6 Scan chains
 ----------------
 
-With about 9,000 flip-flops on 16 chains, each chain holds about 560 cells and
-a full load takes about 5.6 us at 100 MHz. The measured figures are (to be
-filled after scan stitching).
+With about 9,000 flip-flops on 16 chains, each chain would hold about 560
+cells. The built design has 12,110 flip-flops on 16 chains of 756 or 757
+cells (run ``place-first-rtl``), so a full load takes about 7.6 us at
+100 MHz.
 
 13 Verification
 ===============
