@@ -1,0 +1,49 @@
+# =============================================================================
+# checks.mk : targets of the project's own checks
+# =============================================================================
+
+# The latest database of the flow is checked, the placed one at the least.
+# Only the final one has a SPEF, and the clock report needs a tree.
+CHECKS_RESULTS  ?= build/flow/results/asap7/coloane_red/base
+CHECKS_LATEST    = $(firstword $(wildcard $(addprefix $(CHECKS_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb)))
+CHECKS_DB       ?= $(or $(CHECKS_LATEST),$(CHECKS_RESULTS)/3_place.odb)
+CHECKS_CLOCK_DB ?= $(or $(CHECKS_LATEST),$(CHECKS_RESULTS)/4_cts.odb)
+CHECKS_SPEF     ?= $(if $(filter %/6_final.odb,$(CHECKS_DB)),$(wildcard $(CHECKS_RESULTS)/6_final.spef))
+CHECKS_NETLIST  ?=
+CHECKS_SDC      ?= constraints/func.sdc
+CHECKS_THREADS  ?= 4
+
+CHECKS_OPENROAD    = timeout 1200 openroad -no_init -threads $(CHECKS_THREADS) -exit
+CHECKS_NETLIST_ARG = $(if $(CHECKS_NETLIST),--netlist $(CHECKS_NETLIST))
+CHECKS_SPEF_ARG    = $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF))
+
+OWN_CHECKS = check-reset-x check-gated check-vt check-scan check-clock check-power
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# Every check runs, and the target fails if any of them failed.
+own-checks:
+	@status=0; for target in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
+	done; exit $$status
+
+check-reset-x:
+	scripts/reset_x_sim
+
+check-gated:
+	CHECK_DB=$(CHECKS_DB) $(CHECKS_OPENROAD) scripts/gated_share.tcl
+
+check-vt:
+	CHECK_DB=$(CHECKS_DB) $(CHECKS_OPENROAD) scripts/vt_share.tcl
+
+check-scan:
+	scripts/scan_shift_sim --db $(CHECKS_DB) $(CHECKS_NETLIST_ARG)
+
+check-clock:
+	@status=0; for corner in slow fast; do \
+	  CHECK_DB=$(CHECKS_CLOCK_DB) CHECK_SDC=$(CHECKS_SDC) CHECK_SPEF=$(CHECKS_SPEF) CHECK_CORNER=$$corner \
+	    $(CHECKS_OPENROAD) scripts/clock_report.tcl || status=1; \
+	done; exit $$status
+
+check-power:
+	scripts/power_ratio --db $(CHECKS_DB) --sdc $(CHECKS_SDC) $(CHECKS_NETLIST_ARG) $(CHECKS_SPEF_ARG)
