@@ -1010,9 +1010,9 @@ model. It is selected by a plusarg, and each run is named below by its value.
 
 Each counterexample found by the models in Protocol models is a case in
 ``test=forward``, ``test=errors`` or ``test=config``. Every run passes on the
-RTL. The same runs are to be repeated on the synthesized and routed netlists,
-which have not been run yet. The table below gives the figures that the RTL
-runs print.
+RTL, and on the synthesized netlist from three random starts and from all
+ones (``signoff`` gate-level check). The routed netlist has not been run yet.
+The table below gives the figures that the RTL runs print.
 
 .. list-table::
    :header-rows: 1
@@ -1051,14 +1051,17 @@ The project's own scripts measure what ``signoff`` does not, as listed below.
        100 MHz and compares it at ``scan_out``
    * - Four-state reset simulation
      - Icarus run with all flip-flops unknown and ``rst_n`` low for 8
-       cycles. Fails if ``ing_credit``, ``ing_link_up``, ``egr_valid`` or
-       ``egr_link_up`` is unknown afterwards
+       cycles. Fails if ``ing_credit``, ``ing_link_up``, ``egr_valid``,
+       ``egr_link_up``, ``egr_first``, ``egr_last`` or ``egr_kind`` is
+       unknown afterwards, through idle cycles and configuration reads
    * - Floorplan target script
      - Utilization of the placed scan netlist on the L, keep-outs, pin
        sides, macro orientation, chains and routing layers
-   * - Skew
-     - Clock skew between each bank's macro clock pins and the lane operand
-       registers against section 12.4
+   * - Skew and insertion
+     - Clock arrival (minimum, mean, maximum) and skew at the ingress port
+       registers, the egress output registers, the credit and link-up
+       registers, all flip-flops and the macro clock pins, at the slow and
+       fast corners
    * - SLVT share
      - SLVT cells as a share of all cells
    * - Gated share
@@ -1070,3 +1073,35 @@ The project's own scripts measure what ``signoff`` does not, as listed below.
        fails where a bump over the L has no strap of its rail under it
 
 Each script fails on a missing input, a crash or an unread report.
+
+13.3 Coverage and mutants
+-------------------------
+
+The twelve runs reach 99.7% of the RTL's lines and 99.6% of its branches.
+The one branch not reached is the rounding of an FP16 sum up to the smallest
+normal, which legal inputs cannot produce because sums of FP16 elements are
+multiples of 2^-24.
+
+Of the drawn mutants, the bench catches 29 of 30 over all modules and 16 of
+20 in control logic. The survivors of the default draw are listed below. No
+test at the ports can catch them, so they stand as known misses rather than
+as gaps that a test could close.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no port shows it
+   * - Write mask bit of an idle lane stuck at 1
+     - The idle lane writes a stale sum into a row element that no flit of
+       the same group reads, because every flit of a group has one count,
+       and a new group loads its first sums
+   * - Stage B valid of one lane stuck at 1
+     - Opens a clock gate only. The stage registers then load values that
+       no valid row uses
+   * - ``pending`` of the ingress stuck at 1
+     - Holds the ingress control gate open. Power only
+   * - Operand valid inverted in one lane's control gate enable
+     - Changes when a clock gate opens, not what the registers hold when
+       they are used
