@@ -22,9 +22,16 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
        WORK_HOME=$(WORK_HOME) DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS='$(DONT_USE)'
 
+# Clock tree and routing run on eight threads, one such run at a time.
+BACKEND_CORES := 8
+ORFS_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/backend.mk \
+       WORK_HOME=$(WORK_HOME) DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(BACKEND_CORES) \
+       DONT_USE_CELLS='$(DONT_USE)'
+
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan gp place check-floorplan check-flow timing early bench model cases clean-flow FORCE
+.PHONY: all synth floorplan gp place cts grt route final signoff check-floorplan check-flow timing early \
+        bench model cases clean-flow FORCE
 
 all: place
 
@@ -47,6 +54,10 @@ FLOORPLAN_INPUTS = $(KEYS)/synth.key $(RESULTS)/1_2_yosys.v flow/config.mk flow/
                    flow/floorplan.tcl flow/macro_place.tcl flow/pdn.tcl flow/scan_swap.tcl
 GP_INPUTS        = $(KEYS)/floorplan.key flow/config.mk flow/global_place_post.tcl flow/scan_stitch.tcl
 PLACE_INPUTS     = $(KEYS)/gp.key flow/config.mk flow/detail_place_post.tcl
+CTS_INPUTS       = $(KEYS)/place.key flow/backend.mk flow/set_rc.tcl flow/cts_pre.tcl flow/cts_post.tcl
+GRT_INPUTS       = $(KEYS)/cts.key flow/backend.mk flow/set_rc.tcl
+ROUTE_INPUTS     = $(KEYS)/grt.key flow/backend.mk
+FINAL_INPUTS     = $(KEYS)/route.key flow/backend.mk flow/final_pre.tcl
 
 $(KEYS)/synth.key: FORCE
 	$(call write_key,$(SYNTH_INPUTS),$(DONT_USE))
@@ -59,6 +70,18 @@ $(KEYS)/gp.key: $(KEYS)/floorplan.done FORCE
 
 $(KEYS)/place.key: $(KEYS)/gp.done FORCE
 	$(call write_key,$(PLACE_INPUTS))
+
+$(KEYS)/cts.key: $(KEYS)/place.done FORCE
+	$(call write_key,$(CTS_INPUTS))
+
+$(KEYS)/grt.key: $(KEYS)/cts.done FORCE
+	$(call write_key,$(GRT_INPUTS))
+
+$(KEYS)/route.key: $(KEYS)/grt.done FORCE
+	$(call write_key,$(ROUTE_INPUTS))
+
+$(KEYS)/final.key: $(KEYS)/route.done FORCE
+	$(call write_key,$(FINAL_INPUTS))
 
 $(KEYS)/synth.done: $(KEYS)/synth.key
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -78,10 +101,31 @@ $(KEYS)/place.done: $(KEYS)/place.key
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
+$(KEYS)/cts.done: $(KEYS)/cts.key
+	$(ORFS_BACKEND) do-4_1_cts do-4_cts
+	touch $@
+
+$(KEYS)/grt.done: $(KEYS)/grt.key
+	$(ORFS_BACKEND) do-5_1_grt
+	touch $@
+
+$(KEYS)/route.done: $(KEYS)/route.key
+	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Final database, netlist, SPEF and GDS
+$(KEYS)/final.done: $(KEYS)/final.key
+	$(ORFS_BACKEND) do-finish do-gds
+	touch $@
+
 synth:     $(KEYS)/synth.done
 floorplan: $(KEYS)/floorplan.done
 gp:        $(KEYS)/gp.done
 place:     $(KEYS)/place.done
+cts:       $(KEYS)/cts.done
+grt:       $(KEYS)/grt.done
+route:     $(KEYS)/route.done
+final:     $(KEYS)/final.done
 
 clean-flow:
 	rm -rf $(WORK_HOME)
@@ -95,6 +139,10 @@ STAGE ?= place
 STAGE_DB_floorplan := $(RESULTS)/2_floorplan.odb
 STAGE_DB_gp        := $(RESULTS)/3_3_place_gp.odb
 STAGE_DB_place     := $(RESULTS)/3_place.odb
+STAGE_DB_cts       := $(RESULTS)/4_cts.odb
+STAGE_DB_grt       := $(RESULTS)/5_1_grt.odb
+STAGE_DB_route     := $(RESULTS)/5_route.odb
+STAGE_DB_final     := $(RESULTS)/6_final.odb
 STAGE_DB           := $(STAGE_DB_$(STAGE))
 
 check-floorplan: $(STAGE)
@@ -120,6 +168,22 @@ bench:
 
 # Targets that sign-off does not measure (own-checks)
 -include scripts/checks.mk
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+# The full run from the final database, then the project's own checks. Both
+# always run; the target fails if either fails. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv after a change that moves the figures.
+SIGNOFF_OUT  := build/signoff/coloane_red
+SIGNOFF_ARGS ?=
+
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # =============================================================================
 # Models

@@ -1,22 +1,22 @@
-====
 Runs
 ====
 
-Each row below is one run of the flow that decided something. Slack is at
-the slow corner for setup and the fast corner for hold, in the ``func`` mode,
-with the parasitics that the stage reached gives (placement estimates before
-routing). The record named in the last column holds the tool's lines, the
-cause and the fix.
+The table below lists the runs that decided something, in the order they
+were made. Setup figures are at the slow corner and hold at the fast corner,
+each with the parasitics of the stage reached: placement estimates up to the
+clock tree, global routes at global routing, extracted parasitics from
+detailed routing on. Area is the design area of standard cells and macros as
+the flow reports it.
 
-=============== ========= ====== ====== ======= ========= === ============ ===================
-Run             Stage     WNS ps TNS ps Hold ps Overflow  DRC Area um2     Record
-=============== ========= ====== ====== ======= ========= === ============ ===================
-first-synthesis synthesis -      -      -       -         -   10,390       first-synthesis.rst
-place-first-rtl placement +59.1  0      -10.7   0 (probe) -   21,054 core  place-first-rtl.rst
-=============== ========= ====== ====== ======= ========= === ============ ===================
-
-Further records: ``scan-swap.rst`` (the SDFH swap after the floorplan),
-``grid-m7.rst`` (M7 straps to join M6 and M8), ``supply-connect.rst``
-(supply pins of cells added during placement) and
-``check-floorplan-bad-input.rst`` (the floorplan target script failing on
-bad inputs).
+========================= ============ ========== ========== =========== ========== ====== ============ ===================================================
+Run                       Stage        WNS (ps)   TNS (ps)   Hold (ps)   Overflow   DRC    Area (um2)   Description
+========================= ============ ========== ========== =========== ========== ====== ============ ===================================================
+``first-synthesis``       synthesis    -          -          -           -          -      10,390       58,375 cells, 12,110 flip-flops, LANES = 8
+``place-first-rtl``       placement    +59.1      0          -10.7       0 (probe)  -      11,402       First placement of the RTL, ideal clock
+``cts-macro-clocks``      clock tree   -171.8     -3,179     -160.6      -          -      -            Macro gates as placed, ICGx1; stopped in hold repair
+``cts-macro-clocks``      clock tree   +3.6       0          -34.4       -          -      -            Gates moved to their macros, ICGx4, BUFx12f
+``cts-tree-trims``        clock tree   +2.0       0          -22.0       -          -      13,097       Bank 0 gate split, one delay buffer out
+``grt-first``             global route +0.6       0          +10.2       0          -      14,009       Global routing and repair, 25,005 hold buffers
+``route-first``           detail route -          -          -           -          1      14,009       M2 to M7, one M4 marker at the notch edge
+``signoff-first``         sign-off     +9.9       0          +10.1       -          0      14,009       Full sign-off run, SIGNOFF FAIL on crossings, routing, electrical
+========================= ============ ========== ========== =========== ========== ====== ============ ===================================================
