@@ -64,7 +64,8 @@ and the others are planned.
      - The internal reset is ORed into each gate enable (Coloane-RED
        specification, section 7.1)
      - ``test=reset``, four-state reset simulation, gate-level runs
-     - ``test=reset`` passes. The others are planned
+     - Passes (``test=reset``, four-state reset simulation, gate-level
+       runs on the synthesized and final netlists)
    * - R5
      - The sender pauses inside an FP32 flit, and the flit issues two
        cycles after its header. Row 2 is then taken from a staging entry
@@ -94,7 +95,8 @@ and the others are planned.
        40 um grid per rail, rails offset by half a pitch), and M8 and M9
        sized for it (Coloane-RED specification, section 9)
      - Sign-off IR run, with its feed points in the run record
-     - Planned
+       (run ``ir-bumps``: 2.43% on VDD, 2.14% on VSS)
+     - Passes
    * - R8
      - Scan swapped in after placement adds about 0.073 um2 for each of
        about 9,000 flip-flops, or 3.5 points of utilization. Hold buffers at
@@ -113,9 +115,9 @@ and the others are planned.
      - Medium
      - The bank gate drives one clock buffer for each macro (Coloane-RED
        specification, section 10)
-     - First clock-tree run (slew at macro clock pins), sign-off clock
-       checks
-     - Planned
+     - First clock-tree run (run ``cts-tree-trims``: 33.9 to 36.6 ps at
+       the macro clock pins at TT), sign-off clock checks
+     - Passes
    * - R10
      - Room in the result buffer is reserved at issue and freed about ten
        cycles later as beats leave. When every flit completes its group, a

@@ -8,44 +8,64 @@ multicast replicator in its notch. It is one flat block, `coloane_red`, on
 ASAP7 at 900 MHz: five units, eight FP32 adder lanes, ten SRAM macros and an
 L-shaped outline with the replicator in the north-east quarter.
 
-![Placed design](runs/img/place-first-rtl-small.png)
+![Routed design](runs/img/route-small.png)
 
-The picture shows the placed design (run `place-first-rtl`): accumulator
-bank 0 on the north edge of the north-west arm, bank 1 on the south edge of
-the south-east arm and the group-table macros in the south-west corner.
+The picture shows the routed design (run `route-first`): accumulator bank 0
+on the north edge of the north-west arm, bank 1 on the south edge of the
+south-east arm, the group-table macros in the south-west corner, and the
+notch for the replicator in the north-east quarter.
 
 ## Targets and results
 
-Figures come from commit `74011f9` and later, by the runs named. A figure
-marked "placed" is from the placed database with ideal clocks and estimated
-wires, before the clock tree and routing.
+The figures below come from commit `8a3a462` and the runs named, on the
+routed database with extracted parasitics unless the row says otherwise.
+Sign-off figures are from the full `make signoff` run (`signoff-first`).
+Macro figures rest on the fakeregfile macros' typical-only Liberty, so
+every macro path, macro power and the IR drop are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Clock | 1111 ps (900 MHz) | placed WNS +59.1 ps, TNS 0 at SS | `runs/place-first-rtl.rst` |
-| Hold | 8 ps uncertainty | placed -10.7 ps at FF before hold repair | `runs/place-first-rtl.rst` |
+| Clock | 1111 ps (900 MHz) | setup WNS +9.9 ps at SS, TNS 0, both modes | `signoff-first` |
+| Hold | 8 ps uncertainty, SS and FF | WNS +10.1 ps at FF, +34.5 ps at SS | `signoff-first` |
 | Throughput | 4.0 cycles per flit | 4.00 | bench `test=workload`, sender turnaround 3 |
 | Latency, last ingress beat to first result beat | 11 cycles | 11 (FP16, BF16), 10 (FP32) | bench `test=latency` |
-| Utilization of the L | 54% at RTL freeze | 53.80% (floorplan), 53.68% (placed) | `runs/place-first-rtl.rst` |
-| Outline | W = 1.6 H, NE quarter removed | 219.456 x 137.160 um | `runs/place-first-rtl.rst` |
-| SLVT share of cells | 32% at most | 3.9% (placed) | `runs/place-first-rtl.rst` |
-| Flip-flops behind clock gates | 90% at least | not measured yet | |
-| Cells | 96,000 ceiling; planned 48,000 | 58,375 synthesized, 56,680 placed | `runs/first-synthesis.rst` |
-| Static IR drop | 3% per rail | not run yet | |
-| Idle power | 15% of full load | not run yet | |
-| Power at 25% load | 40% of full load | not run yet | |
-| Routing, DRC, LVS | clean | not run yet | |
+| Utilization of the L | 54% at RTL freeze | 53.80% at the floorplan | `place-first-rtl` |
+| Outline | W = 1.6 H, NE quarter removed | 219.456 x 137.160 um, die 30,100.6 um2 | `place-first-rtl` |
+| Static IR drop | 3% per rail | 2.43% VDD, 2.14% VSS (estimate) | `ir-bumps` |
+| SLVT share of cells | 32% at most | 2.98% | own check on `6_final.odb` |
+| Flip-flops behind clock gates | 90% at least | 97.46% | own check on `6_final.odb` |
+| Idle standard-cell power at TT | 15% of full load | see below | own check |
+| 25% load, mixed formats | 40% of full load | see below | own check |
+| Routing, DRC, LVS | clean | DRC and LVS pass; 1 router marker open | `signoff-first` |
+| Cells | 96,000 ceiling on synthesis | 58,375 synthesized, 84,227 placed after the tree and hold repair | `first-synthesis`, `signoff-first` |
+
+POWER_ROWS
 
 ## Status
 
-The block is not signed off. What is closed: the specification, the
+The block is not signed off: the full sign-off run gives SIGNOFF FAIL, with
+every miss listed in `signoff/pending`. Closed: the specification, the
 protocol models, the RTL at full size, the self-checking testbench (all
-twelve runs pass, coverage and mutants meet their bars), the constraints of
-both modes, and the flow through detailed placement, where `signoff run
---early` passes in both modes. What is open: the clock tree, routing, GDS
-and the full sign-off run, the power and IR figures, and RTL freeze. Every
-open sign-off item stands in `signoff/pending` once the full run has been
-made.
+twelve runs pass on the RTL and on the synthesized and final netlists,
+coverage 99.7% of lines and 99.6% of branches, mutants 29 of 30 and 17 of
+20 in the full run), constraints of both modes, the flow to GDS, setup and hold in both
+modes at every corner, clock checks, equivalence, DRC, LVS, IR drop, and
+the own checks listed above. Open: 87 `scan_en` SE pins over the Liberty
+slew limit, seven `scan_out` ports without a buffer, and one M4 spacing
+marker at the notch edge. A closure ECO on the routed database is the next
+step for all three. The ten macros have typical views only.
+
+RTL freeze is declared at commit `4a8ea33`: the RTL has not changed since,
+and no sign-off report has called for a change. The outline is fixed at
+219.456 um by 137.160 um (W = 1.6 H) with the north-east quarter of
+109.728 um by 68.580 um removed, a bounding box of 30,100.6 um2 and an L of
+22,575.4 um2. Later RTL changes need a reason from a report, a review or a
+failing test.
+
+The tightest path is `egr_ready` into the enables of about 300 egress
+output registers (+9.9 ps at SS). Registering `egr_ready` behind a skid
+stage would take the port off that enable, at the cost of an RTL change
+after freeze.
 
 ## Layout of the repository
 
@@ -73,6 +93,7 @@ Verilog, Python 3 with NumPy, and rumur for the protocol models.
 |---|---|
 | `make ci` | the test command: case generator check, `signoff` lock, design, bench, coverage and mutants, and the flow through global placement with its checks |
 | `make place` | synthesis, floorplan, scan swap, placement and stitching |
+| `make signoff` | every stage to GDS and the closure ECO, then the full `signoff run` and the own checks (hours) |
 | `make bench` | the testbench runs through `signoff` |
 | `make model` | the Murphi models (outside CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
