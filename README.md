@@ -34,12 +34,14 @@ every macro path, macro power and the IR drop are estimates.
 | Static IR drop | 3% per rail | 2.43% VDD, 2.14% VSS (estimate) | `ir-bumps` |
 | SLVT share of cells | 32% at most | 2.98% | own check on `6_final.odb` |
 | Flip-flops behind clock gates | 90% at least | 97.46% | own check on `6_final.odb` |
-| Idle standard-cell power at TT | 15% of full load | see below | own check |
-| 25% load, mixed formats | 40% of full load | see below | own check |
+| Idle standard-cell power at TT | 15% of full load | 7.41% (2.074 of 27.995 mW) | `power-final` |
+| 25% load, mixed formats | 40% of full load | 35.69% (9.991 of 27.995 mW) | `power-final` |
 | Routing, DRC, LVS | clean | DRC and LVS pass; 1 router marker open | `signoff-first` |
 | Cells | 96,000 ceiling on synthesis | 58,375 synthesized, 84,227 placed after the tree and hold repair | `first-synthesis`, `signoff-first` |
 
-POWER_ROWS
+The macros add 49.8 mW at full load, 1.3 mW idle and 18.2 mW at 25% load
+(estimates from their typical-only Liberty). `signoff`'s own power check
+gives 101.7 mW in all for the workload run.
 
 ## Status
 
