@@ -30,7 +30,7 @@ ORFS_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan gp place cts grt route final signoff check-floorplan check-flow timing early \
+.PHONY: all synth floorplan gp place cts grt route final eco signoff check-floorplan check-flow timing early \
         bench model cases clean-flow FORCE
 
 all: place
@@ -58,6 +58,7 @@ CTS_INPUTS       = $(KEYS)/place.key flow/backend.mk flow/set_rc.tcl flow/cts_pr
 GRT_INPUTS       = $(KEYS)/cts.key flow/backend.mk flow/set_rc.tcl
 ROUTE_INPUTS     = $(KEYS)/grt.key flow/backend.mk
 FINAL_INPUTS     = $(KEYS)/route.key flow/backend.mk flow/final_pre.tcl
+ECO_INPUTS       = $(KEYS)/final.key flow/backend.mk flow/set_rc.tcl flow/eco.tcl
 
 $(KEYS)/synth.key: FORCE
 	$(call write_key,$(SYNTH_INPUTS),$(DONT_USE))
@@ -82,6 +83,9 @@ $(KEYS)/route.key: $(KEYS)/grt.done FORCE
 
 $(KEYS)/final.key: $(KEYS)/route.done FORCE
 	$(call write_key,$(FINAL_INPUTS))
+
+$(KEYS)/eco.key: $(KEYS)/final.done FORCE
+	$(call write_key,$(ECO_INPUTS))
 
 $(KEYS)/synth.done: $(KEYS)/synth.key
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -118,6 +122,14 @@ $(KEYS)/final.done: $(KEYS)/final.key
 	$(ORFS_BACKEND) do-finish do-gds
 	touch $@
 
+# Sign-off ECO on the final database, written as the eco variant, then its
+# GDS by the flow's own merge step
+$(KEYS)/eco.done: $(KEYS)/eco.key
+	$(ORFS_BACKEND) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  ECO_SOURCE=$(CURDIR)/$(RESULTS)
+	$(ORFS_BACKEND) FLOW_VARIANT=eco do-gds
+	touch $@
+
 synth:     $(KEYS)/synth.done
 floorplan: $(KEYS)/floorplan.done
 gp:        $(KEYS)/gp.done
@@ -126,6 +138,7 @@ cts:       $(KEYS)/cts.done
 grt:       $(KEYS)/grt.done
 route:     $(KEYS)/route.done
 final:     $(KEYS)/final.done
+eco:       $(KEYS)/eco.done
 
 clean-flow:
 	rm -rf $(WORK_HOME)
