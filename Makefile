@@ -186,13 +186,13 @@ bench:
 # Sign-off
 # =============================================================================
 
-# The full run from the final database, then the project's own checks. Both
+# The full run from the ECO database, then the project's own checks. Both
 # always run; the target fails if either fails. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv after a change that moves the figures.
 SIGNOFF_OUT  := build/signoff/coloane_red
 SIGNOFF_ARGS ?=
 
-signoff: final
+signoff: eco
 	@status=0; \
 	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

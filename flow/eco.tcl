@@ -120,8 +120,16 @@ foreach inst $locked {
 # =============================================================================
 
 # Every net on a new or resized cell loses its wires, and so does
-# egr_data[49], whose wire met the notch obstruction on M4.
+# egr_data[49], whose wire met the notch obstruction on M4. The whole
+# scan_en tree is rerouted too: with only its repaired nets rerouted, the
+# router stopped on an untouched branch pin without access (DRT-1231).
 set reroute [list [$block findNet {egr_data[49]}]]
+foreach name $scan_tree {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    lappend reroute $net
+  }
+}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

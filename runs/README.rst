@@ -19,5 +19,5 @@ Run                       Stage        WNS (ps)   TNS (ps)   Hold (ps)   Overflo
 ``grt-first``             global route +0.6       0          +10.2       0          -      14,009       Global routing and repair, 25,005 hold buffers
 ``route-first``           detail route -          -          -           -          1      14,009       M2 to M7, one M4 marker at the notch edge
 ``signoff-first``         sign-off     +9.9       0          +10.1       -          0      14,009       Full sign-off run, SIGNOFF FAIL on crossings, routing, electrical
-``eco-closure``           sign-off ECO -          -          -           -          -      -            scan_en split, scan_out buffers; DRT-1231 in route
+``eco-closure``           sign-off ECO +9.7       0          +9.9        -          0      14,013       scan_en tree rerouted, scan_out buffers; 10 slew pins left
 ========================= ============ ========== ========== =========== ========== ====== ============ ===================================================

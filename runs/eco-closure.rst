@@ -83,7 +83,56 @@ Router markers                 1 (M4)             not routed
 New cells                      -                  15 (8 + 7)
 ============================== ================== ==================
 
-Open: the router needs the wires of the nets whose pins it finds without
-access destroyed as well, or every wire destroyed with the guides kept;
-either costs another full detailed route (about 20 minutes here), and
-sign-off then has to be run on the eco variant.
+Fourth attempt
+--------------
+
+The fourth attempt destroyed the wires of the whole ``scan_en`` tree as
+well (423 nets in all), so that no untouched branch pin kept a wire that the
+new buffers had cut off from its access point. The route then converged.
+
+.. code-block:: text
+
+   eco: 15 cells new or resized
+   eco: 423 nets to reroute
+   [INFO DRT-0199]   Number of violations = 8692.
+   [INFO DRT-0199]   Number of violations = 1579.
+   [INFO DRT-0199]   Number of violations = 1285.
+   [INFO DRT-0199]   Number of violations = 27.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The detailed route took about 45 minutes on 8 threads. ``signoff/coloane_red.toml``
+now reads the eco variant's ``6_final.odb`` and ``6_final.gds``, and the full
+sign-off run on them gives:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 126 s
+   FAIL  electrical   11 of 14 items passed, 123 s
+   PASS  drc          3 of 3 items passed, 471 s
+   FAIL  routing      5 of 6 items passed, 476 s
+   SIGNOFF FAIL coloane_red (not signed off): 27 passed; failed: routing, electrical
+
+The routing failure is only its pending row, under which nothing fails any
+more. The table below compares the two sign-off runs.
+
+============================== ================== ==================
+Item                           Final database     ECO database
+============================== ================== ==================
+Slew pins over 320 ps, SS      87                 10
+Worst slew, SS                 421 ps (SE)        350 ps (AND3 B)
+Slew pins over, TT / FF        61 / 65            0 / 0
+scan_out ports unbuffered      7                  0
+Router markers                 1 (M4)             0
+Setup WNS, SS                  +9.9 ps            +9.7 ps
+Hold WNS, FF                   +10.1 ps           +9.9 ps
+DRC, LVS                       pass               pass
+============================== ================== ==================
+
+The ten pins left are functional: the worst is the B input of an AND3 on
+the three-load net of ``rounding.out_row[196]``, whose SDFHx1 drives a long
+wire. Upsizing such drivers changes their footprint, so it needs another
+ECO round with a reroute, which was not run. The scan shift simulation, the
+gated share and the SLVT share were run again on the ECO database and pass
+(16 of 16 chains, 97.46%, 2.98%). Power and the clock report were not run
+again; their figures are from the final database, which differs by the 15
+ECO cells.

@@ -17,27 +17,28 @@ notch for the replicator in the north-east quarter.
 
 ## Targets and results
 
-The figures below come from commit `8a3a462` and the runs named, on the
-routed database with extracted parasitics unless the row says otherwise.
-Sign-off figures are from the full `make signoff` run (`signoff-first`).
+The figures below come from the runs named, on the routed database with
+extracted parasitics unless the row says otherwise. Sign-off figures are
+from the full sign-off run on the closure ECO's database (`eco-closure`),
+made with the scripts of the commit that records it.
 Macro figures rest on the fakeregfile macros' typical-only Liberty, so
 every macro path, macro power and the IR drop are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Clock | 1111 ps (900 MHz) | setup WNS +9.9 ps at SS, TNS 0, both modes | `signoff-first` |
-| Hold | 8 ps uncertainty, SS and FF | WNS +10.1 ps at FF, +34.5 ps at SS | `signoff-first` |
+| Clock | 1111 ps (900 MHz) | setup WNS +9.7 ps at SS, TNS 0, both modes | `eco-closure` |
+| Hold | 8 ps uncertainty, SS and FF | WNS +9.9 ps at FF, +33.2 ps at SS | `eco-closure` |
 | Throughput | 4.0 cycles per flit | 4.00 | bench `test=workload`, sender turnaround 3 |
 | Latency, last ingress beat to first result beat | 11 cycles | 11 (FP16, BF16), 10 (FP32) | bench `test=latency` |
 | Utilization of the L | 54% at RTL freeze | 53.80% at the floorplan | `place-first-rtl` |
 | Outline | W = 1.6 H, NE quarter removed | 219.456 x 137.160 um, die 30,100.6 um2 | `place-first-rtl` |
-| Static IR drop | 3% per rail | 2.43% VDD, 2.14% VSS (estimate) | `ir-bumps` |
-| SLVT share of cells | 32% at most | 2.98% | own check on `6_final.odb` |
-| Flip-flops behind clock gates | 90% at least | 97.46% | own check on `6_final.odb` |
+| Static IR drop | 3% per rail | 2.43% VDD, 2.14% VSS (estimate) | `ir-bumps`, `eco-closure` |
+| SLVT share of cells | 32% at most | 2.98% | own check on the ECO database |
+| Flip-flops behind clock gates | 90% at least | 97.46% | own check on the ECO database |
 | Idle standard-cell power at TT | 15% of full load | 7.41% (2.074 of 27.995 mW) | `power-final` |
 | 25% load, mixed formats | 40% of full load | 35.69% (9.991 of 27.995 mW) | `power-final` |
-| Routing, DRC, LVS | clean | DRC and LVS pass; 1 router marker open | `signoff-first` |
-| Cells | 96,000 ceiling on synthesis | 58,375 synthesized, 84,227 placed after the tree and hold repair | `first-synthesis`, `signoff-first` |
+| Routing, DRC, LVS | clean | router, DRC and LVS clean | `eco-closure` |
+| Cells | 96,000 ceiling on synthesis | 58,375 synthesized, 84,242 placed after the tree, hold repair and ECO | `first-synthesis`, `eco-closure` |
 
 The macros add 49.8 mW at full load, 1.3 mW idle and 18.2 mW at 25% load
 (estimates from their typical-only Liberty). `signoff`'s own power check
@@ -45,17 +46,22 @@ gives 101.7 mW in all for the workload run.
 
 ## Status
 
-The block is not signed off: the full sign-off run gives SIGNOFF FAIL, with
-every miss listed in `signoff/pending`. Closed: the specification, the
-protocol models, the RTL at full size, the self-checking testbench (all
-twelve runs pass on the RTL and on the synthesized and final netlists,
-coverage 99.7% of lines and 99.6% of branches, mutants 29 of 30 and 17 of
-20 in the full run), constraints of both modes, the flow to GDS, setup and hold in both
-modes at every corner, clock checks, equivalence, DRC, LVS, IR drop, and
-the own checks listed above. Open: 87 `scan_en` SE pins over the Liberty
-slew limit, seven `scan_out` ports without a buffer, and one M4 spacing
-marker at the notch edge. A closure ECO on the routed database is the next
-step for all three. The ten macros have typical views only.
+The block is not signed off. The full sign-off run on the ECO database
+gives SIGNOFF FAIL with 27 checks passed, and its one real miss stands in
+`signoff/pending`: 10 pins over the 320 ps Liberty slew at the slow corner,
+worst 350 ps, on short functional nets driven by SDFHx1 flip-flops (TT and
+FF are clean). Its other failures were the two pending rows under which
+nothing failed any more; this commit removes them, and the run has not
+been repeated since. Everything else passes: bench, coverage,
+mutants, gate-level runs on both netlists, equivalence, RTL match,
+structure, crossings, placement, macros, grid, routing, power, IR, DRC,
+LVS, corners, parasitics, setup and hold in both modes at every corner,
+clocks, electrical capacitance and fanout, SDC, constraints, exceptions,
+goals and record. The own checks pass: scan shift on all 16 chains, the
+four-state reset simulation, gated share, SLVT share and both power ratios.
+The macros have typical views only, so their paths, power and IR drop are
+estimates. The power ratios and the clock report were measured on the
+database before the ECO, which differs by 15 cells.
 
 RTL freeze is declared at commit `4a8ea33`: the RTL has not changed since,
 and no sign-off report has called for a change. The outline is fixed at
