@@ -1010,8 +1010,9 @@ model. It is selected by a plusarg, and each run is named below by its value.
 
 Each counterexample found by the models in Protocol models is a case in
 ``test=forward``, ``test=errors`` or ``test=config``. Every run passes on the
-RTL, and on the synthesized netlist from three random starts and from all
-ones (``signoff`` gate-level check). The routed netlist has not been run yet.
+RTL, and on the synthesized and the routed netlists from three random
+starts and from all ones (``signoff`` gate-level check, run
+``eco-closure``).
 The table below gives the figures that the RTL runs print.
 
 .. list-table::
