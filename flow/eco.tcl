@@ -34,6 +34,9 @@ set block [ord::get_db_block]
 # 300 ps design limit, so that both corners end under the Liberty's 320 ps.
 set_max_transition 300 [current_design]
 
+# Hold margin of the ECO's repairs, in ps (see the repairs below)
+set ::eco_hold_margin 4
+
 proc eco_counts {when} {
   set counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
     [sta::endpoint_violation_count min] [sta::endpoint_violation_count max]]
@@ -115,8 +118,11 @@ if {$slew_count + $cap_count + $hold_count + $func_setup_count + [llength $flop_
   if {$slew_count + $cap_count > 0} {
     repair_design -slew_margin 3 -cap_margin 3 -verbose
   }
-  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
-    repair_timing -hold -hold_margin 2 -verbose
+  # Hold is repaired to a 4 ps margin. The ECO routes the whole block again,
+  # and on the clean run that took 0.8 ps of the 2 ps margin then used (1.2 ps
+  # in the ECO's own timing, +1.9 ps at FF in sign-off's).
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::eco_hold_margin} {
+    repair_timing -hold -hold_margin $::eco_hold_margin -verbose
   }
 
   # Setup in the functional mode by sizing, Vt and pin swaps and buffering,
@@ -128,8 +134,8 @@ if {$slew_count + $cap_count + $hold_count + $func_setup_count + [llength $flop_
     read_sdc $::env(ECO_SOURCE)/6_final.sdc
     unset_case_analysis [get_ports scan_en]
     set_propagated_clock [all_clocks]
-    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
-      repair_timing -hold -hold_margin 2 -verbose
+    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::eco_hold_margin} {
+      repair_timing -hold -hold_margin $::eco_hold_margin -verbose
     }
   }
 
@@ -217,6 +223,30 @@ if {$slew_count + $cap_count + $hold_count + $func_setup_count + [llength $flop_
   source $::env(FASTROUTE_TCL)
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/7_eco_congestion.rpt
 
+  # The last M5 track beside the notch's inner vertical edge lies 72 nm from
+  # the notch's obstruction, and a via from it down to M4 breaks M4's spacing
+  # to that obstruction: egr_data[57] did so in the detailed router's last
+  # report on the base database, and again after it was routed anew in the
+  # clean run's ECO. While the router runs, an M5 obstruction 108 nm wide
+  # along that edge keeps it off that track; the next track lies 228 nm from
+  # the edge. The edge's pins are on M4 and M6 and keep their planar access.
+  # The obstruction is removed before the database is written.
+  set die [$block getDieArea]
+  set notch_m5 {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M5" && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+      set notch_m5 $box
+    }
+  }
+  if {$notch_m5 eq ""} {
+    error "eco: no M5 obstruction over the notch"
+  }
+  set edge_keepout [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
+    [expr {[$notch_m5 xMin] - [ord::microns_to_dbu 0.108]}] [$notch_m5 yMin] \
+    [$notch_m5 xMin] [$notch_m5 yMax]]
+  puts "eco: M5 kept [ord::dbu_to_microns [ord::microns_to_dbu 0.108]] um off the notch edge at x [ord::dbu_to_microns [$notch_m5 xMin]] um while routing"
+
   # Should the router still stop on a pin without access, the nets of that
   # pin's cell lose their wires too and it runs again.
   set log [file join $::env(LOG_DIR) 7_eco.log]
@@ -243,6 +273,7 @@ if {$slew_count + $cap_count + $hold_count + $func_setup_count + [llength $flop_
     }
     puts "eco: $pin had no access point; the nets of [$inst getName] are routed again"
   }
+  odb::dbObstruction_destroy $edge_keepout
 
   # Fill
   filler_placement $::env(FILL_CELLS)
@@ -255,6 +286,14 @@ if {$slew_count + $cap_count + $hold_count + $func_setup_count + [llength $flop_
 # =============================================================================
 
 write_db $::env(RESULTS_DIR)/6_final.odb
+# The DEF for the GDS is written before extraction, which rewrites every
+# net's wire as one path and drops the router's patches (RECT): a DEF written
+# after it lost 68,983 wires, vias and patches in the GDS of the clean run.
+# It goes without the notch's routing obstructions, as the flow's own final
+# DEF does.
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $::env(RESULTS_DIR)/6_final.def
 file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
 write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
 write_verilog $::env(RESULTS_DIR)/6_final_physical.v
@@ -269,10 +308,5 @@ if {[llength $changed] == 0} {
   eco_counts "after the ECO"
 }
 
-# The DEF for the GDS goes without the notch's routing obstructions, as the
-# flow's own final DEF does.
-source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
-deleteRoutingObstructions
-write_def $::env(RESULTS_DIR)/6_final.def
 
 report_design_area
