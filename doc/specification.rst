@@ -242,7 +242,12 @@ the valid bit at the end of its cycle 3, while its own rows 1 to 3 and the
 last rows of the flit before it are still in the pipeline.
 
 A macro read of a row at the edge at which the same row is written returns X,
-and the macro model reports such a read whether or not its data is used. A
+and the macro model reports such a read whether or not its data is used,
+from the fourth edge of the macro's clock on. The registers that drive the
+macro ports take the internal reset at the third clock edge after power-up,
+so up to then the ports carry power-up state, not the design's (a
+gate-level run from a random start met one such collision at the third
+edge). A
 read of row ``r`` meets P's write of row ``r`` only at distance 7, and then
 for all four rows. The bank therefore applies one rule. In the cycle in which
 the issue of a flit is decided, the stage D register is checked, and if it
