@@ -65,7 +65,7 @@ and the others are planned.
        specification, section 7.1)
      - ``test=reset``, four-state reset simulation, gate-level runs
      - Passes (``test=reset``, four-state reset simulation, gate-level
-       runs on the synthesized and final netlists)
+       runs on the synthesized and final netlists, run ``signoff-eco2``)
    * - R5
      - The sender pauses inside an FP32 flit, and the flit issues two
        cycles after its header. Row 2 is then taken from a staging entry

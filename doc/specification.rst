@@ -1018,7 +1018,7 @@ Each counterexample found by the models in Protocol models is a case in
 ``test=forward``, ``test=errors`` or ``test=config``. Every run passes on the
 RTL, and on the synthesized and the routed netlists from three random
 starts and from all ones (``signoff`` gate-level check, run
-``eco-closure``).
+``signoff-eco2``).
 The table below gives the figures that the RTL runs print.
 
 .. list-table::

@@ -23,4 +23,5 @@ Run                       Stage        WNS (ps)   TNS (ps)   Hold (ps)   Overflo
 ``cts-branch-balance``    clock tree   +2.9       0          -7.8        -          -      12,177       Branches balanced, chains by branch, 2,055 hold buffers
 ``signoff-clean``         sign-off     -22.5      -169       +0.2        0          0      12,363       Clean make signoff, database before the ECO; 2,283 hold buffers
 ``signoff-clean``         sign-off ECO +8.3       0          +1.9        -          16,627 -            SIGNOFF FAIL on gatesim, GDS wires (DRC, LVS), one M4 marker
+``signoff-eco2``          sign-off ECO +5.1       0          +4.3        -          0      12,367       SIGNOFF PASS; DEF before extraction, M5 kept off the notch edge
 ========================= ============ ========== ========== =========== ========== ====== ============ ===================================================

@@ -183,7 +183,10 @@ Pictures
 ``runs/img/units-small.png`` shows the placement by unit with the grid
 hidden, ``runs/img/clock-tree.png`` the clock tree by level from the
 ``clk`` port and ``runs/img/routing-density.png`` the routed track use, all
-drawn by ``scripts/unit_image.py`` from the final database before the ECO.
+drawn by ``scripts/unit_image.py``. They were first drawn from this run's
+final database before the ECO and are now drawn from the signed-off ECO
+database of run ``signoff-eco2``, which differs from it by 38 ECO cells and
+its routing.
 Data enters on the west edge into ingress, crosses the lanes, which run in
 bands from west to east along the south arm, and leaves through rounding,
 under the notch's inner corner, into egress against the notch edge. The
