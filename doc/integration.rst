@@ -13,11 +13,14 @@ replicator of the same port is placed in the notch of the L, next to the
 egress pins. The ports, link protocols and registers are specified in
 Coloane-RED interface, and the design in Coloane-RED specification.
 
-Unless a table names another run, the figures of this datasheet come from
-the final database after the sign-off ECO,
+The hand-off views come from the signed-off database of run
+``signoff-eco2``, the final database after the sign-off ECO,
 ``build/flow/results/asap7/coloane_red/eco/6_final.odb`` (SHA-256
-``52e38df6``, run ``eco-closure``), through the views that ``make views``
-built from it into ``build/views/``.
+``1d40af86``), on which sign-off gives SIGNOFF PASS. Its stages up to the
+final database come from commit ``86b8397`` and its ECO from commit
+``ae540cf``. ``make views`` built the views from it into ``build/views/``.
+Unless a table names another run, the figures of this datasheet come from
+that database and those views.
 
 2 Hand-off views
 ================
@@ -25,8 +28,8 @@ built from it into ``build/views/``.
 ``make views`` builds the views below from the final database and reads
 each one back with the tool that consumes it. A view that cannot be built
 or read stops the target with a non-zero status. The target takes about
-7 minutes from an empty folder (409 s on the database above), one tool
-session at a time on four threads. ``VIEWS_DB``, ``VIEWS_GDS`` and
+6 minutes when every view is built anew (353 s on the database above), one
+tool session at a time on four threads. ``VIEWS_DB``, ``VIEWS_GDS`` and
 ``VIEWS_OUT`` select the database, its GDS and the output folder, and
 default to the ``eco`` results folder, so a new database there is taken as
 it is.
@@ -60,7 +63,7 @@ database above.
        323 setup, 322 hold and 325 clock-to-output arcs, clock tree paths
    * - Netlist
      - ``coloane_red.v``, ``coloane_red_physical.v``
-     - Verilog without (84,252 instances) and with (155,522 instances)
+     - Verilog without (61,733 instances) and with (139,780 instances)
        the fillers, decaps and taps
      - OpenSTA for the first, OpenROAD with the kit's LEF for the second,
        instances and ports against the database
@@ -86,7 +89,7 @@ are one extraction under three names, and RC does not change with the
 corner. Only the cell libraries differ between corners. The technology LEF
 gives the cut layers no resistance, so the extraction takes the kit's
 per-cut figures instead: 17.2 ohm for V1 to V3, 11.8 ohm for V4 and V5,
-8.2 ohm for V6 and V7, and 6.3 ohm for V8. The 1,046 drivers whose nets
+8.2 ohm for V6 and V7, and 6.3 ohm for V8. The 1,025 drivers whose nets
 nothing reads (clock-tree dummy loads and unused macro outputs) carry no
 parasitics.
 
@@ -95,10 +98,10 @@ the register nearest the mean clock arrival. The hand-off SDC is those
 constraints read in OpenROAD on the final database with the SPEF of all
 three corners, and written again. No ``source`` and no helper command is
 left, and the target fails if one is. Every port delay names the clock pin
-of ``ingress.slot[0].beat[221]$_DFF_P_`` as its reference pin, the register
+of ``ingress.slot[3].beat[82]$_DFF_P_`` as its reference pin, the register
 nearest the mean at SS, TT and FF at once. Sign-off picks one register for
-each corner, so the hand-off SDC gives a setup WNS of +8.9 ps at SS against
-+9.7 ps in sign-off (run ``eco-closure``). Hold WNS at FF is +9.9 ps in
+each corner, so the hand-off SDC gives a setup WNS of +3.4 ps at SS against
++5.1 ps in sign-off (run ``signoff-eco2``). Hold WNS at FF is +4.3 ps in
 both. The file states its units (ps, fF), and its driving cells and loads
 are the block's assumptions about the top.
 
@@ -414,10 +417,11 @@ the hand-off SDC this is the reference pin of every port delay.
 ``clk`` enters on the south edge below the inner corner of the L. The table
 below gives the clock arrival at the registers from the edge at ``clk``,
 each arrival midway between the early and the late path. SS and FF come
-from the project's clock report on the final database with the SPEF of
-``make views`` (``build/views/clock/check-clock.log``). The mean at TT comes
-from the hand-off SDC session of the same run, and the port-register
-spread at TT from sign-off's clock check (run ``eco-closure``).
+from the project's clock report on the final database with its SPEF, in the
+own checks of run ``signoff-eco2``. The mean at TT comes from the hand-off
+SDC session of ``make views`` on the same database, and the distance of the
+farthest port register from the mean from sign-off's clock check of that
+run.
 
 .. list-table::
    :header-rows: 1
@@ -428,50 +432,50 @@ spread at TT from sign-off's clock check (run ``eco-closure``).
      - TT (ps)
      - FF (ps)
    * - All 12,110, mean
-     - 359.8
-     - 271.0
-     - 222.4
+     - 388.9
+     - 291.6
+     - 238.0
    * - All 12,110, lowest to highest
-     - 309.9 to 404.2
+     - 364.7 to 425.2
      - not measured
-     - 187.7 to 259.4
+     - 218.4 to 273.7
    * - Ingress port registers (304), mean and spread
-     - 341.7, 14.9
+     - 377.6, 13.0
      - not measured
-     - 216.4, 15.7
+     - 234.2, 11.9
    * - Egress port registers (306), mean and spread
-     - 367.7, 19.2
+     - 392.4, 15.5
      - not measured
-     - 231.0, 17.5
+     - 244.6, 14.2
    * - Credit and link-up registers (2), mean and spread
-     - 334.8, 10.4
+     - 375.5, 10.9
      - not measured
-     - 208.2, 9.2
+     - 227.8, 14.0
    * - All port registers, lowest to highest
-     - 329.6 to 376.5
+     - 370.0 to 397.9
      - not measured
-     - 203.6 to 239.7
+     - 220.8 to 249.9
    * - Port registers, farthest from the mean (sign-off)
-     - 49.5
-     - 39.6
-     - 35.6
+     - 18.8
+     - 17.7
+     - 17.2
    * - SRAM macro clock pins (20), mean
-     - 344.4
+     - 342.3
      - not measured
-     - 205.2
+     - 204.8
 
 The top balances its clock tree against the mean of all registers, since
 every budget counts from it. The Liberty models carry the insertion delay
 as clock tree paths without derates, over both edges and all clock pins,
-from 256.3 to 408.6 ps at SS, 195.3 to 314.3 ps at TT and 160.2 to 267.9 ps
+from 257.3 to 426.3 ps at SS, 195.8 to 333.3 ps at TT and 160.7 to 281.6 ps
 at FF.
 
 5.3 Hold at the ports
 ---------------------
 
 By the budgets above, an input may change no earlier than the block's mean
-clock arrival after the edge at ``clk`` (359.8 ps at SS, 271.0 ps at TT,
-222.4 ps at FF), and the block's 8 ps hold uncertainty comes on top. Each
+clock arrival after the edge at ``clk`` (388.9 ps at SS, 291.6 ps at TT,
+238.0 ps at FF), and the block's 8 ps hold uncertainty comes on top. Each
 output likewise holds its value until at least that time, which sign-off
 checks against the ``-min 0`` budget at every corner. The top must meet
 these figures at the pins, net of its own clock skew to the block.
@@ -479,7 +483,7 @@ these figures at the pins, net of its own clock skew to the block.
 The Liberty models give what the registers need in fact. The table below
 gives the setup and hold of each input group against the edge at ``clk``,
 the worst over its bits and both edges, from the models of ``make views``.
-Every hold lies below the mean arrival of its corner, by 54.4 ps at the
+Every hold lies below the mean arrival of its corner, by 65.2 ps at the
 least (``scan_in`` at FF), so an input that keeps to the budget meets it.
 
 .. list-table::
@@ -494,81 +498,81 @@ least (``scan_in`` at FF), so an input that keeps to the budget meets it.
      - Setup FF
      - Hold FF
    * - ``ing_valid``
-     - -91.5
-     - 141.5
-     - -92.0
-     - 129.2
-     - -91.8
-     - 122.8
+     - -159.8
+     - 214.1
+     - -140.9
+     - 178.7
+     - -128.1
+     - 159.4
    * - ``ing_first``
-     - -132.1
-     - 167.6
-     - -118.8
-     - 146.1
-     - -110.7
-     - 135.5
+     - -155.8
+     - 195.0
+     - -137.4
+     - 164.1
+     - -124.8
+     - 150.6
    * - ``ing_type``
-     - -93.0
-     - 160.6
-     - -93.4
-     - 140.4
-     - -92.6
-     - 132.0
+     - -122.2
+     - 205.2
+     - -117.9
+     - 173.2
+     - -110.9
+     - 156.6
    * - ``ing_format``
-     - -125.5
-     - 179.8
-     - -114.2
-     - 153.4
-     - -106.9
-     - 141.5
+     - -148.1
+     - 194.9
+     - -132.9
+     - 167.0
+     - -121.7
+     - 151.5
    * - ``ing_count``
-     - -70.7
-     - 148.7
-     - -79.5
-     - 135.9
-     - -83.4
-     - 129.7
+     - -119.1
+     - 178.8
+     - -116.8
+     - 154.9
+     - -111.0
+     - 144.7
    * - ``ing_source``
-     - -88.4
-     - 153.3
-     - -91.9
-     - 139.1
-     - -93.2
-     - 132.3
+     - -127.5
+     - 190.3
+     - -123.1
+     - 162.7
+     - -115.9
+     - 150.9
    * - ``ing_group``
-     - -73.3
-     - 187.7
-     - -82.0
-     - 160.9
-     - -85.7
-     - 146.5
+     - -105.3
+     - 205.2
+     - -106.7
+     - 175.2
+     - -104.5
+     - 158.8
    * - ``ing_data``
-     - 43.5
-     - 161.6
-     - -9.4
-     - 146.1
-     - -38.2
-     - 139.1
+     - -88.3
+     - 222.7
+     - -98.6
+     - 188.2
+     - -100.0
+     - 168.7
    * - ``egr_ready``
+     - 138.4
+     - 223.2
+     - 98.0
+     - 187.3
+     - 76.2
      - 166.9
-     - 156.3
-     - 110.9
-     - 140.6
-     - 79.7
-     - 133.9
    * - ``scan_in``
-     - -34.9
-     - 252.4
-     - -59.9
-     - 196.3
-     - -70.5
-     - 168.0
+     - -142.8
+     - 258.8
+     - -132.2
+     - 199.9
+     - -122.8
+     - 172.8
    * - ``rst_n``
-     - -239.0
+     - -277.8
      - none
-     - -193.0
+     - -220.3
      - none
-     - -166.0
+     - -186.5
      - none
 
 Figures are in ps. The models hold only the late clock-to-output, so a hold
@@ -585,38 +589,38 @@ each output group with 5 fF, the worst over its bits, for the top's setup.
      - TT (ps)
      - FF (ps)
    * - ``ing_credit``
-     - 548.0
-     - 402.5
-     - 323.8
+     - 583.7
+     - 424.6
+     - 337.2
    * - ``ing_link_up``
-     - 613.8
-     - 446.4
-     - 355.8
+     - 777.8
+     - 563.5
+     - 437.9
    * - ``egr_valid``
-     - 546.5
-     - 407.7
-     - 328.5
+     - 592.1
+     - 438.5
+     - 351.0
    * - ``egr_first``, ``egr_last``
-     - 536.0
-     - 395.7
-     - 315.9
+     - 633.1
+     - 462.3
+     - 363.6
    * - ``egr_kind``, ``egr_format``, ``egr_count``, ``egr_source``,
        ``egr_group``
-     - 540.1
-     - 402.0
-     - 324.0
+     - 637.3
+     - 465.9
+     - 368.8
    * - ``egr_data``
-     - 581.8
-     - 426.2
-     - 339.2
+     - 632.4
+     - 464.4
+     - 369.2
    * - ``egr_link_up``
-     - 546.6
-     - 395.5
-     - 312.2
+     - 711.2
+     - 510.2
+     - 393.1
    * - ``scan_out``
-     - 635.1
-     - 459.0
-     - 358.8
+     - 726.6
+     - 546.8
+     - 442.3
 
 5.4 Model against the netlist
 -----------------------------
@@ -634,21 +638,21 @@ at ``clk`` in both. The table below gives the result.
      - Setup slack (ps)
      - Endpoint
    * - Liberty model
-     - 409.131
+     - 437.627
      - ``egr_ready`` of the block
    * - Netlist with SPEF
-     - 409.131
-     - ``egress.egr_data[206]$_DFFE_PP_/D``
+     - 437.627
+     - ``egress.egr_data[255]$_DFFE_PP_/D``
    * - Difference
      - 0.000
      -
    * - Netlist with the hand-off SDC
-     - 8.910
-     - ``egress.egr_data[206]$_DFFE_PP_/D``
+     - 3.378
+     - ``egress.egr_data[255]$_DFFE_PP_/D``
 
 Under the hand-off SDC the input delay counts from the reference register,
-whose clock arrives 389.3 ps after the edge with the late derate, and the
-5% derates and the driving cell take the other 10.9 ps. The model carries
+whose clock arrives 421.7 ps after the edge with the late derate, and the
+5% derates and the driving cell take the other 12.5 ps. The model carries
 no derate, so the top's own derates must cover the block's paths too.
 
 6 Reset
@@ -717,7 +721,7 @@ may be sent only when no contribution of an open group is still on its way
 Scan is full, with 16 chains whose ports sit on the south edge. The table
 below gives the figures for the switch top's scan controller. The chain
 lengths come from the project's scan shift simulation on the final database
-(run ``eco-closure``).
+(run ``signoff-eco2``).
 
 .. list-table::
    :header-rows: 1
@@ -792,9 +796,9 @@ analysis must be run again with feed points under the real pads.
 -----------
 
 The static IR drop is held within 3% per rail at TT (0.7 V), with the
-workload's power of 101.7 mW, of which 75.0 mW is the macro estimate. The
+workload's power of 100.6 mW, of which 75.0 mW is the macro estimate. The
 table below gives sign-off's figures on the final database (run
-``eco-closure``).
+``signoff-eco2``).
 
 .. list-table::
    :header-rows: 1
@@ -805,12 +809,12 @@ table below gives sign-off's figures on the final database (run
      - Share of the 3% limit
      - Worst point
    * - VDD
-     - 2.43%, 17.0 mV
+     - 2.42%, 16.9 mV
      - 81%
      - ``bank_0.macro[0].ram.macro`` (6.34, 118.32)
    * - VSS
-     - 2.14%, 15.0 mV
-     - 71%
+     - 2.00%, 14.0 mV
+     - 67%
      - ``clkbuf_0_lane[0].adder.history_1_clock`` (122.09, 23.76)
 
 The drop in the bumps and in the top's via stack down to M9 adds to these,
@@ -822,11 +826,10 @@ budget. Coloane-RED specification, section 9, estimates the macros at
 -----------------
 
 The power figures are given at TT from the routed design with the
-testbench's activity, by the project's power check on the database before
-the ECO (run ``power-final``, ``base/6_final.odb``, 15 cells fewer). Idle
-is ``test=idle``, partial load is ``test=load25`` (25% offered load with
-mixed formats) and full load is ``test=workload``. The limits apply to
-standard-cell power. The table below gives the figures.
+testbench's activity, by the project's power check on the final database
+with its SPEF (run ``signoff-eco2``). Idle is ``test=idle``, partial load
+is ``test=load25`` (25% offered load with mixed formats) and full load is
+``test=workload``. The limits apply to standard-cell power. The table below gives the figures.
 
 .. list-table::
    :header-rows: 1
@@ -838,26 +841,26 @@ standard-cell power. The table below gives the figures.
      - Standard cells against full load
      - Limit
    * - Idle
-     - 2.074 mW
+     - 2.205 mW
      - 1.289 mW
-     - 3.363 mW
-     - 7.41%
+     - 3.494 mW
+     - 8.22%
      - 15% at most
    * - 25%, mixed formats
-     - 9.991 mW
+     - 9.720 mW
      - 18.214 mW
-     - 28.205 mW
-     - 35.69%
+     - 27.934 mW
+     - 36.26%
      - 40% at most
    * - Full
-     - 27.995 mW
+     - 26.808 mW
      - 49.753 mW
-     - 77.748 mW
+     - 76.561 mW
      - 100%
      -
 
-10 Estimates
-============
+10 Estimates and open items
+===========================
 
 The figures below rest on estimates and must be read as such:
 
@@ -868,4 +871,30 @@ The figures below rest on estimates and must be read as such:
   figures and in the IR analysis alike.
 - IR drop. It rests on the macro power and on the assumed bump origin of
   section 9.1.
-- Power figures. They were measured on the database before the ECO.
+
+The block is signed off, and none of the open items below stops sign-off.
+They are weaknesses that the block keeps:
+
+- Hold margin. Hold WNS at FF is +4.3 ps. Other blocks timed flat in their
+  tops came out 4 to 6 ps worse than alone, so a top that reads this block
+  flat may see up to 6 ps less.
+- Port hold buffers. The ports hold 1,547 of the 2,307 hold buffers (the
+  others are 291 on scan inputs, 397 between registers and 72 at macro
+  inputs). The input budgets count from the register nearest the mean
+  clock arrival, and the balanced tree puts the ungated port registers at
+  that mean.
+- Macro layout. The fakeregfile macros have no layout in the GDS (section 2).
+- Router report. The router's own last report in the ECO lists 1,564
+  markers (842 on clock nets with double-spacing rules, and 170 shorts),
+  which sign-off's routing check and LVS do not find on the written
+  database. The difference is not explained.
+- DRC coverage. Sign-off's DRC deck runs on 62 of the die's 308 windows.
+- ECO routing time. Detailed routing in the ECO stops once with DRT-1231 on
+  the same flip-flop pin in both ECO runs. Its retry routes clean, but the
+  stop costs about 35 of the stage's 110 minutes, and the cause is not
+  known.
+- Verification. Four mutant survivors (gate enables and an idle-lane write
+  mask) remain, as listed in Coloane-RED specification, section 13.3. The
+  bench observes the block at its ports only, so internal assertions cannot
+  catch them. The bench does not resend kind-1 flits by itself, and retries
+  are replayed as new flits in the stimulus.

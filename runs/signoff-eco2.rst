@@ -102,7 +102,26 @@ register, 1,547 ports and 72 macro inputs.
            fail pending/rules/*: nothing fails under the pending row coloane_red:routing:rules/*: remove the row
 
 Each of the four checks failed only on its own pending row, and commit
-``dc10213`` removed the rows.
+``dc10213`` removed the rows. The full run at that commit gives:
+
+.. code-block:: text
+
+   SIGNOFF PASS coloane_red: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Run from the project's own folder, where the locked limits are compared,
+``signoff run signoff/coloane_red.toml --release`` on the same database
+gives:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS coloane_red: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make views`` built and read back every view in 353 s, and a fresh clone
+with ``build/`` linked to this run's folder built them again in 531 s
+(``VIEWS_OUT=build/views-newuser``), with the same Liberty and netlist
+slack from ``egr_ready`` at SS (437.627 ps).
 
 The own checks on the new ECO database give the same figures as on the
 first: scan shift 16 of 16 chains, 0 unknown cycles after reset, gated
@@ -130,4 +149,7 @@ Open and unchecked
   on clock nets, which carry double-spacing rules, and 170 shorts).
   Sign-off's routing check on the written database finds none, and its LVS
   finds no short. The difference is not explained.
-- Sign-off's DRC deck ran on 62 of the die's 308 windows.
+- Sign-off's DRC deck ran on 62 of the die's 308 windows. Two more draws
+  on the same database (``signoff run --only drc --seed 2`` and
+  ``--seed 3``) passed as well, with 0 judged markers; how far the three
+  draws overlap was not counted.
