@@ -64,7 +64,7 @@ CTS_INPUTS       = $(KEYS)/place.key flow/backend.mk flow/set_rc.tcl flow/cts_pr
 GRT_INPUTS       = $(KEYS)/cts.key flow/backend.mk flow/set_rc.tcl flow/grt_post.tcl
 ROUTE_INPUTS     = $(KEYS)/grt.key flow/backend.mk
 FINAL_INPUTS     = $(KEYS)/route.key flow/backend.mk flow/final_pre.tcl
-ECO_INPUTS       = $(KEYS)/final.key flow/backend.mk flow/set_rc.tcl flow/eco.tcl constraints/func.sdc
+ECO_INPUTS       = $(KEYS)/final.key flow/backend.mk flow/set_rc.tcl flow/eco.tcl flow/eco_vt.tcl constraints/func.sdc
 
 $(KEYS)/synth.key: FORCE
 	$(call write_key,$(SYNTH_INPUTS),$(DONT_USE))
@@ -131,6 +131,8 @@ $(KEYS)/final.done: $(KEYS)/final.key
 # Sign-off ECO on the final database, written as the eco variant, then its
 # GDS by the flow's own merge step. The ECO runs again in a new session after
 # each cell that it lists with a pin the router could not reach, four at most.
+# Functional setup that the extracted result still misses is then repaired
+# by threshold-voltage swaps, which leave every wire as routed (eco_vt.tcl).
 $(KEYS)/eco.done: $(KEYS)/eco.key
 	rm -f $(ECO_RESULTS)/7_eco_no_access.txt
 	for attempt in 1 2 3 4 5; do \
@@ -140,6 +142,8 @@ $(KEYS)/eco.done: $(KEYS)/eco.key
 	  grep -q "the ECO runs again" $(WORK_HOME)/logs/asap7/coloane_red/eco/7_eco.log || exit 1; \
 	  test $$attempt -lt 5 || exit 1; \
 	done
+	$(ORFS_BACKEND) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=7_eco_vt \
+	  ECO_FUNC_SDC=$(CURDIR)/constraints/func.sdc
 	$(ORFS_BACKEND) FLOW_VARIANT=eco do-gds
 	touch $@
 
