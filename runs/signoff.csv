@@ -9,8 +9,8 @@ coloane_red,exceptions,5
 coloane_red,hold_slack_ns,0.004006
 coloane_red,max_delays_ns,11.111
 coloane_red,period_ns,1.111
-coloane_red,power_mw,97.1282
-coloane_red,setup_slack_ns,-0.003473
+coloane_red,power_mw,97.1285
+coloane_red,setup_slack_ns,0.008372
 coloane_red,synth_cells,58365
 coloane_red,timed_endpoints,64142
 coloane_red,wire_length_um,512358
