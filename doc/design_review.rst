@@ -264,7 +264,11 @@ and a testbench case covers it.
 
 Release 1.0 was reviewed for hand-off, and four findings came back. Each
 was traced to its cause on release 1.0's databases and closed in release
-1.1, run ``signoff-1.1``. The table below gives them as F1 to F4.
+1.1, run ``signoff-1.1``. The release run ``signoff-1.1b`` at commit
+``1758113`` repeated that run's stages and ECO and gave the same results
+for each finding: an empty ECO router report, the ECO routed on its first
+pass, and the same shift-mode figures. The table below gives them as F1 to
+F4.
 
 .. list-table::
    :header-rows: 1

@@ -13,13 +13,12 @@ replicator of the same port is placed in the notch of the L, next to the
 egress pins. The ports, link protocols and registers are specified in
 Coloane-RED interface, and the design in Coloane-RED specification.
 
-The hand-off views come from run ``signoff-1.1``, built from an empty
-``build/`` at commit ``8dfd220``. Its final database after the sign-off
+The hand-off views come from run ``signoff-1.1b``, built from an empty
+``build/`` at commit ``1758113``. Its final database after the sign-off
 ECO is ``build/flow/results/asap7/coloane_red/eco/6_final.odb`` (SHA-256
-``d98e893c``), and ``make views`` built the views from it into
-``build/views/``. Sign-off gives SIGNOFF FAIL on this database, because
-one setup path of the function mode misses by 3.5 ps at SS. Every other
-check passes (section 10). Unless a table names another run, the figures
+``561a3d7c``), and ``make views`` built the views from it into
+``build/views/``. Sign-off gives SIGNOFF PASS on this database, and on it
+again with ``--release`` and the locked limits compared (section 10). Unless a table names another run, the figures
 of this datasheet come from that database and those views.
 
 2 Hand-off views
@@ -28,7 +27,7 @@ of this datasheet come from that database and those views.
 ``make views`` builds the views below from the final database and reads
 each one back with the tool that consumes it. A view that cannot be built
 or read stops the target with a non-zero status. The target takes about
-5 minutes when every view is built anew (312 s on the database above), one
+5 minutes when every view is built anew (278 s on the database above), one
 tool session at a time on four threads. ``VIEWS_DB``, ``VIEWS_GDS`` and
 ``VIEWS_OUT`` select the database, its GDS and the output folder, and
 default to the ``eco`` results folder, so a new database there is taken as
@@ -100,8 +99,8 @@ three corners, and written again. No ``source`` and no helper command is
 left, and the target fails if one is. Every port delay names the clock pin
 of ``rounding.out_row[118]$_DFF_P_`` as its reference pin, the register
 nearest the mean at SS, TT and FF at once. Sign-off picks one register for
-each corner, so the hand-off SDC gives a setup WNS of -3.8 ps at SS against
--3.5 ps in sign-off (run ``signoff-1.1``). Hold WNS at FF is +4.0 ps in
+each corner, so the hand-off SDC gives a setup WNS of +8.0 ps at SS against
++8.4 ps in sign-off (run ``signoff-1.1b``). Hold WNS at FF is +4.0 ps in
 both. The file states its units (ps, fF), and its driving cells and loads
 are the block's assumptions about the top.
 
@@ -423,7 +422,7 @@ tree is built of BUFx12f buffers alone and carries no dummy loads. The table
 below gives the clock arrival at the registers from the edge at ``clk``,
 each arrival midway between the early and the late path. SS and FF come
 from the project's clock report on the final database with its SPEF, in the
-own checks of run ``signoff-1.1``. The mean at TT comes from the hand-off
+own checks of run ``signoff-1.1b``. The mean at TT comes from the hand-off
 SDC session of ``make views`` on the same database, and the distance of the
 farthest port register from the mean from sign-off's clock check of that
 run.
@@ -561,11 +560,11 @@ least (``scan_in`` at FF), so an input that keeps to the budget meets it.
      - -91.3
      - 152.8
    * - ``egr_ready``
-     - 170.4
+     - 159.3
      - 213.9
-     - 136.0
+     - 127.1
      - 170.3
-     - 115.9
+     - 108.4
      - 145.4
    * - ``scan_in``
      - -133.9
@@ -645,22 +644,22 @@ at ``clk`` in both. The table below gives the result.
      - Setup slack (ps)
      - Endpoint
    * - Liberty model
-     - 405.562
+     - 416.706
      - ``egr_ready`` of the block
    * - Netlist with SPEF
-     - 405.562
-     - ``egress.egr_data[206]$_DFFE_PP_/D``
+     - 416.706
+     - ``egress.egr_data[73]$_DFFE_PP_/D``
    * - Difference
      - 0.000
      -
    * - Netlist with the hand-off SDC
-     - -3.837
-     - ``egress.egr_data[206]$_DFFE_PP_/D``
+     - 8.007
+     - ``egress.egr_data[73]$_DFFE_PP_/D``
 
 Under the hand-off SDC the input delay counts from the reference register,
 whose clock arrives 393.3 ps after the edge with the late derate, and the
-5% derates and the driving cell take the other 16.1 ps. This path is the
-one that fails sign-off (section 10). The model carries no derate, so the
+5% derates and the driving cell take the other 15.4 ps. This port is the
+tightest input of the block at SS (section 10). The model carries no derate, so the
 top's own derates must cover the block's paths too.
 
 6 Reset
@@ -729,7 +728,7 @@ may be sent only when no contribution of an open group is still on its way
 Scan is full, with 16 chains whose ports sit on the south edge. The table
 below gives the figures for the switch top's scan controller. The chain
 lengths come from the project's scan shift simulation on the final database
-(run ``signoff-1.1``).
+(run ``signoff-1.1b``).
 
 .. list-table::
    :header-rows: 1
@@ -813,7 +812,7 @@ analysis must be run again with feed points under the real pads.
 The static IR drop is held within 3% per rail at TT (0.7 V), with the
 workload's power of 97.1 mW, of which 75.0 mW is the macro estimate. The
 table below gives sign-off's figures on the final database (run
-``signoff-1.1``).
+``signoff-1.1b``).
 
 .. list-table::
    :header-rows: 1
@@ -842,7 +841,7 @@ budget. Coloane-RED specification, section 9, estimates the macros at
 
 The power figures are given at TT from the routed design with the
 testbench's activity, by the project's power check on the final database
-with its SPEF (run ``signoff-1.1``). Idle is ``test=idle``, partial load
+with its SPEF (run ``signoff-1.1b``). Idle is ``test=idle``, partial load
 is ``test=load25`` (25% offered load with mixed formats) and full load is
 ``test=workload``. The limits apply to standard-cell power. The table below gives the figures.
 
@@ -862,15 +861,15 @@ is ``test=load25`` (25% offered load with mixed formats) and full load is
      - 8.35%
      - 15% at most
    * - 25%, mixed formats
-     - 8.419 mW
+     - 8.420 mW
      - 18.214 mW
-     - 26.633 mW
+     - 26.634 mW
      - 36.26%
      - 40% at most
    * - Full
-     - 23.220 mW
+     - 23.221 mW
      - 49.753 mW
-     - 72.973 mW
+     - 72.974 mW
      - 100%
      -
 
@@ -887,11 +886,13 @@ The figures below rest on estimates and must be read as such:
 - IR drop. It rests on the macro power and on the assumed bump origin of
   section 9.1.
 
-Sign-off of run ``signoff-1.1`` fails on the slack check alone, and
-passes every other check. In the function mode at SS, the path from
-``egr_ready`` to ``egress.egr_data[206]$_DFFE_PP_/D`` misses setup by
-3.5 ps. It is the only one of the 25,622 endpoints that misses, and the
-same path passes at TT (+136.4 ps) and FF (+215.3 ps).
+Sign-off of run ``signoff-1.1b`` passes every check. The tightest setup
+path of the function mode at SS, +8.4 ps, runs from ``egr_ready`` into the
+egress output registers (``egress.egr_data[73]$_DFFE_PP_/D``). Five of
+those paths went through OA211x2 cells of the R flavour, which the ECO's
+threshold-voltage step swapped to SL on the extracted database; before it
+``egress.egr_data[206]`` missed by 3.5 ps (run ``signoff-1.1``). Setup WNS
+is +145.9 ps at TT and +223.4 ps at FF.
 
 The open items below do not stop sign-off. They are weaknesses that the
 block keeps:

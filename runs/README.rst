@@ -28,4 +28,5 @@ Run                       Stage        WNS (ps)   TNS (ps)   Hold (ps)   Overflo
 ``release-1.1-first``     sign-off ECO +8.9       0          +4.5        -          0      11,939       SIGNOFF FAIL on routing, slew, port buffer, crossings
 ``signoff-1.1``           sign-off ECO -3.5       -3.5       +4.0        -          0      11,982       One clean run at 8dfd220; SIGNOFF FAIL on one setup endpoint
 ``eco-vt-trial``          sign-off ECO +8.4       0          +4.0        -          0      11,982       Vt step on signoff-1.1's ECO result; five OA211x2 to SL
+``signoff-1.1b``          sign-off ECO +8.4       0          +4.0        -          0      11,982       One clean run at 1758113 with the Vt step; SIGNOFF PASS, release 1.1
 ========================= ============ ========== ========== =========== ========== ====== ============ ===================================================

@@ -10,7 +10,7 @@ L-shaped outline with the replicator in the north-east quarter.
 
 ![Placement by unit](runs/img/units-small.png)
 
-The picture shows the ECO database of run `signoff-1.1` with the
+The picture shows the ECO database of run `signoff-1.1b` with the
 power grid hidden, each unit in its own colour. Ingress fills the west
 strip beside its pins, the lanes run in bands from west to east along the
 south, rounding sits under the notch's inner corner, and egress fills the
@@ -20,15 +20,21 @@ south-east arm, and the group-table macros in the south-west corner.
 
 ## Status
 
-Release 1.0 is **signed off** (run `signoff-eco2`, section Release 1.0).
-Release 1.1 is **not signed off**: its run, `signoff-1.1`, gives SIGNOFF
-FAIL on one check. One endpoint of 25,622, `egr_ready` into
-`egress.egr_data[206]`, misses setup at SS by 3.5 ps, and the miss stands in
-`signoff/pending`. Every other sign-off check and every own check passes on
-that database. The run is `make signoff SIGNOFF_ARGS=--record` from an
-empty `build/` in a clean clone of commit `8dfd220`, with every stage, the
-ECO, the sign-off, the own checks and `make views` in that one run
-(`runs/signoff-1.1.rst`).
+Release 1.1 is **signed off** on run `signoff-1.1b`: SIGNOFF PASS, and
+SIGNOFF PASS again with `signoff run signoff/coloane_red.toml --release`
+and the locked limits compared, with every own check passing and nothing
+in `signoff/pending`. The run is `make signoff SIGNOFF_ARGS=--record` from
+an empty `build/` in a clean clone of commit `1758113`, with every stage,
+the ECO, the sign-off, the own checks and `make views` in that one run
+(`runs/signoff-1.1b.rst`). Release 1.0 stays signed off on run
+`signoff-eco2` and buildable from its commit (section Release 1.0).
+
+The first run of that kind, `signoff-1.1` at commit `8dfd220`, missed
+setup at SS by 3.5 ps on one endpoint. The ECO now ends with a step that
+swaps cells on such paths to a faster threshold-voltage flavour of the
+same footprint on the extracted database (`flow/eco_vt.tcl`,
+`runs/eco-vt-trial.rst`); on `signoff-1.1b` it swapped five OA211x2 cells
+to SL.
 
 Release 1.1 recovers standard-cell power that went to the clock tree, at
 the same limits and on the same bench activity. The clock tree is built
@@ -45,15 +51,15 @@ removed, a bounding box of 30,100.6 um2 and an L of 22,575.4 um2.
 
 ## Targets and results
 
-Figures come from the ECO database of run `signoff-1.1` at commit `8dfd220`
-(record `runs/signoff-1.1.rst`, sign-off figures in `runs/signoff.csv`),
+Figures come from the ECO database of run `signoff-1.1b` at commit `1758113`
+(record `runs/signoff-1.1b.rst`, sign-off figures in `runs/signoff.csv`),
 with sign-off's own extraction, and the own checks on it. The macros have
 typical-only Liberty, so every macro path, macro power and the IR drop are
 estimates.
 
 | Target | Limit | Result |
 |---|---|---|
-| Clock | 1111 ps (900 MHz) | **missed at SS**: setup WNS -3.5 ps at SS (1 endpoint), +136.4 ps at TT, +215.3 ps at FF; shift +6,378.5 ps at SS |
+| Clock | 1111 ps (900 MHz) | setup WNS +8.4 ps at SS, +145.9 ps at TT, +223.4 ps at FF; shift +6,378.5 ps at SS |
 | Hold | 8 ps uncertainty | WNS +4.0 ps at FF, +10.4 ps at TT, +19.7 ps at SS |
 | Throughput | 4.0 cycles per flit | 4.00 (bench `test=workload`, sender turnaround 3) |
 | Latency, last ingress beat to first result beat | 11 cycles | 11 (FP16, BF16), 10 (FP32) |
@@ -62,10 +68,10 @@ estimates.
 | Static IR drop | 3% per rail | 2.42% VDD, 1.64% VSS (estimate) |
 | Slew | 320 ps (Liberty) | worst 309.0 ps (FF), 296.3 ps (SS) |
 | Routing, DRC, LVS | clean | 0 router markers, 0 DRC markers, 0 opens and shorts |
-| SLVT share of cells | 32% at most | 3.68% |
+| SLVT share of cells | 32% at most | 3.69% |
 | Flip-flops behind clock gates | 90% at least | 97.46% |
-| Idle standard-cell power at TT | 15% of full load | 8.35% (1.940 of 23.220 mW) |
-| 25% load, mixed formats | 40% of full load | 36.26% (8.419 of 23.220 mW) |
+| Idle standard-cell power at TT | 15% of full load | 8.35% (1.940 of 23.221 mW) |
+| 25% load, mixed formats | 40% of full load | 36.26% (8.420 of 23.221 mW) |
 | Scan shift | 16 chains | 16 of 16 pass |
 | Four-state reset | no unknown after reset | 0 unknown cycles |
 | Clock insertion at SS | - | 341.0 to 402.1 ps, skew 61.1 ps; ingress 17.4 ps, egress 21.5 ps |
@@ -76,20 +82,23 @@ The macros add 49.8 mW at full load, 1.3 mW idle and 18.2 mW at 25% load
 
 ## Release 1.1
 
-Release 1.1 is run `signoff-1.1`, built in one run from an empty `build/`
-at commit `8dfd220` in 2 hours 22 minutes. It is not signed off (section
+Release 1.1 is run `signoff-1.1b`, built in one run from an empty `build/`
+at commit `1758113` in 2 hours 21 minutes, and signed off (section
 Status). The record of the power work is `runs/power-breakdown.rst`. It splits release 1.0's standard-cell
 power by group before any change (the clock network took 13.8 of 26.8 mW,
 8.2 mW of it below the clock gates in BUFx24 buffers), and holds the clock
 tree trials on release 1.0's placement that chose the new tree. A first run
 of release 1.1 (`runs/release-1.1-first.rst`) failed sign-off on four
-checks, whose fixes are in `8dfd220`.
+checks, whose fixes are in `8dfd220`, and the second (`runs/signoff-1.1.rst`)
+on one setup endpoint, closed by the ECO's threshold-voltage step.
 
 The table below compares release 1.1 with release 1.0. Power is that of
 the standard cells at TT with the locked bench's activity and its SPEF
-(`make check-power`, `scripts/power_groups.tcl`), in mW.
+(`make check-power`, `scripts/power_groups.tcl`), in mW. The power check's
+own total (`scripts/power_ratio`) reads 23.221 / 1.940 / 8.420 mW for
+release 1.1.
 
-| Item | Release 1.0 (`signoff-eco2`) | Release 1.1 (`signoff-1.1`) |
+| Item | Release 1.0 (`signoff-eco2`) | Release 1.1 (`signoff-1.1b`) |
 |---|---|---|
 | Standard cells, full load / idle / 25% load | 26.808 / 2.205 / 9.720 | 23.220 / 1.940 / 8.419 |
 | Idle / 25% load ratio (limits 15% / 40%) | 8.22% / 36.26% | 8.35% / 36.26% |
@@ -106,17 +115,17 @@ the standard cells at TT with the locked bench's activity and its SPEF
 | Clock skew at SS / FF (own report) | 60.6 / 55.4 ps | 61.1 / 49.4 ps |
 | Hold buffers: ports / scan / register / macro / all | 1,547 / 291 / 397 / 72 / 2,307 | 1,416 / 217 / 291 / 92 / 2,016 |
 | Placed cells after routing | 61,723 | 60,536 |
-| Setup WNS func, SS / TT / FF | +5.1 / +147.1 / +226.4 ps | -3.5 / +136.4 / +215.3 ps |
+| Setup WNS func, SS / TT / FF | +5.1 / +147.1 / +226.4 ps | +8.4 / +145.9 / +223.4 ps |
 | Setup WNS shift, SS | +6,394 ps (`scan_en` held at 1) | +6,378.5 ps (`scan_en` timed) |
 | Hold WNS, SS / TT / FF | +21.7 / +11.9 / +4.3 ps | +19.7 / +10.4 / +4.0 ps |
 | IR drop, VDD / VSS (estimate) | 2.42% / 2.00% | 2.42% / 1.64% |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on one setup endpoint |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` |
 
-Closed: every sign-off check but the one setup endpoint, every target
-above but setup at SS, the power target of at most 24.13 mW at full load
+Closed: every sign-off check, setup and hold not negative in every mode
+and corner, the power target of at most 24.13 mW at full load
 (23.220 mW), lower insertion at SS, fewer hold buffers, and the four review
-findings (F1 to F4 in `doc/design_review.rst`, section 4). Open: the setup
-miss, the clock buffers (108 more than release 1.0's 1,666, though 873
+findings (F1 to F4 in `doc/design_review.rst`, section 4). Missed targets
+of the release: the clock buffers (108 more than release 1.0's 1,666, though 873
 fewer clock cells once its 981 dummy loads are counted), and the skew at SS
 (61.1 ps against 60.6 ps). The power target was met at the first attempt,
 so no further attempt was run.
@@ -132,14 +141,14 @@ None of these stops sign-off. Each is a weakness that the block keeps:
 - Ports hold 1,416 of the 2,016 hold buffers. The input budgets
   count from the register nearest the mean clock arrival, and the port
   registers carry 5% OCV on about 363 ps of insertion.
-- Setup at SS misses by 3.5 ps on `egr_ready` into `egress.egr_data[206]`
-  (pending row). The ECO repairs functional setup to 3 ps before it routes
-  5,395 nets again and times only the flow's SDC after extraction, where it
-  read +0.5 ps. The repair itself read +14.0 ps on that path, because the
-  nets it changes are timed on wire-load models beside the read SPEF
-  (EST-0027), so a larger margin does not help: a trial with 10 ps made the
-  same two upsizes and one pin swap. The next ECO must time the functional
-  mode again after extraction and repair there.
+- Setup at SS is +8.4 ps, on `egr_ready` into the egress output
+  registers. The ECO's resizer repair times the nets it changes on
+  wire-load models beside the read SPEF (EST-0027): on this database it
+  read +14.0 ps for two upsizes that gained nothing once routed. The
+  threshold-voltage step after it closes what extraction still shows, but
+  it only swaps flavours: a path that needs more than the SL flavour of its
+  cells would stay open, and the step then says so in its log and sign-off
+  fails.
 - The clock tree has 1,774 buffers, 108 more than release 1.0, of which 231
   are the BUFx2 balance buffers ahead of early gates (153 on release 1.0).
   Skew at SS is 61.1 ps, 0.5 ps more than release 1.0.
@@ -168,7 +177,7 @@ None of these stops sign-off. Each is a weakness that the block keeps:
 
 The integration notes (`doc/integration.rst`) give the pin map, port
 budgets, clock insertion, reset, scan and power figures for the switch top,
-from run `signoff-1.1`.
+from run `signoff-1.1b`.
 
 ## Release 1.0
 
@@ -216,7 +225,7 @@ larger disk.
 |---|---|
 | `make ci` | the test command: case generator check, `signoff` lock, design, bench, coverage and mutants, and the flow through global placement with its checks (about 10 minutes) |
 | `make place` | synthesis, floorplan, scan swap, placement and stitching |
-| `make signoff` | every stage to GDS and the sign-off ECO, then the full `signoff run`, the own checks and `make views` (2 hours 22 minutes on the machine below) |
+| `make signoff` | every stage to GDS and the sign-off ECO, then the full `signoff run`, the own checks and `make views` (2 hours 21 minutes on the machine below) |
 | `make views` | hand-off views of the ECO database into `build/views/`, each read back (about 6 minutes). It needs the database in `build/flow/results/asap7/coloane_red/eco/`: run `make signoff` first, or link `build/` to a folder that holds one. `VIEWS_OUT` selects another output folder |
 | `make own-checks` | the project's own scripts (`CHECKS_RESULTS` selects the database folder) |
 | `make router-markers` | classes of the ECO router's last markers, each checked again on the written database (about 8 minutes, 7 GB) |
@@ -224,25 +233,27 @@ larger disk.
 | `make model` | the Murphi models (outside CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
-The run times are those of run `signoff-1.1` on a machine with 15 cores
+The run times are those of run `signoff-1.1b` on a machine with 15 cores
 and 47 GB: synthesis to placement on 4 threads, the clock tree, routing and
 the ECO on 12, one detailed route at a time. The table below gives the
-stages of that run.
+stages of that run (wall time between each stage's key and its result in
+`build/flow/keys`, the rest from the run log).
 
 | Stage | Time | Peak memory |
 |---|---|---|
-| Synthesis | 1.3 min | 0.8 GB |
-| Floorplan, macros, taps and grid | 1.2 min | 1.1 GB |
-| Global placement and scan stitching | 4.5 min | 1.6 GB |
-| Resizing and detailed placement | 2.5 min | 1.4 GB |
-| Clock tree, balance and repair | 3.1 min | 1.8 GB |
-| Global routing and repair | 6.0 min | 2.7 GB |
-| Detailed routing | 47.0 min | 26.7 GB |
-| Final database, SPEF and GDS | 2.7 min | 2.7 GB |
-| Sign-off ECO and its GDS (its detailed routing 50.7 min) | 54.4 min | 29.4 GB |
-| `signoff run` | 5.0 min | - |
-| Own checks | 9.2 min | - |
-| `make views` | 5.2 min | - |
+| Synthesis | 1.2 min | 0.8 GB |
+| Floorplan, macros, taps and grid | 1.3 min | 1.1 GB |
+| Global placement and scan stitching | 4.9 min | 1.6 GB |
+| Resizing and detailed placement | 2.8 min | 1.4 GB |
+| Clock tree, balance and repair | 2.9 min | 1.8 GB |
+| Global routing and repair | 5.3 min | 2.7 GB |
+| Detailed routing | 46.3 min | 26.8 GB |
+| Final database, SPEF and GDS | 2.9 min | 2.7 GB |
+| Sign-off ECO (its detailed routing 49.1 min) | 54.4 min | 29.3 GB |
+| Threshold-voltage step and GDS merge | 1.2 min | - |
+| `signoff run` | 5.4 min | - |
+| Own checks | 8.2 min | - |
+| `make views` | 4.6 min | - |
 
 Stages rerun when the content of their inputs changes (`build/flow/keys`),
 never for a date alone. Only SIGNOFF PASS from `signoff run` counts as
