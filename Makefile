@@ -206,9 +206,11 @@ bench:
 # Sign-off
 # =============================================================================
 
-# The full run from the ECO database, then the project's own checks. Both
-# always run; the target fails if either fails. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv after a change that moves the figures.
+# Release 1.1's full run from its ECO database and its own checks, then
+# release 1.2's ECO on that database with its sign-off, own checks and views
+# (eco/release.mk). Every part runs; the target fails if any of them failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
+# figures.
 SIGNOFF_OUT  := build/signoff/coloane_red
 SIGNOFF_ARGS ?=
 
@@ -218,7 +220,7 @@ signoff: eco
 	@status=0; \
 	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECKS_RESULTS=$(ECO_RESULTS) || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory release-signoff || status=1; \
 	exit $$status
 
 # =============================================================================
@@ -234,3 +236,6 @@ cases:
 FORCE:
 
 -include ci.mk
+
+# Release 1.2, an ECO on release 1.1
+include eco/release.mk

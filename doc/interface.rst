@@ -81,6 +81,8 @@ below. The header fields are sampled only on a beat with ``ing_first``.
      - Low while the block is in reset
 
 The credit return carries 555 ps because it crosses the die to the crossbar.
+``ing_link_up`` is held to the 445 ps of the other outputs, because it is a
+level that changes only when the block enters or leaves reset.
 
 1.2 Notch edge
 --------------
@@ -355,6 +357,13 @@ The registers are listed below. An address matches only if all 32 bits of
      - none
      - Any write clears all valid bits of the group table. Open groups are
        discarded without output. Reads return 0
+   * - 0x11
+     - ``RELEASE``
+     - WO
+     - none
+     - Release 1.2. A write frees the entry of the open group whose ID is
+       ``ing_data[31:0]`` (section 4.3). Reads return 0. Release 1.1
+       ignores the write
    * - 0x20
      - ``RESULT_COUNT``
      - RO [15:0]
@@ -384,6 +393,29 @@ The registers are listed below. An address matches only if all 32 bits of
 Bits above the listed field read as 0. A group copies its expected count into
 its table entry when it allocates the entry. A write changes only groups
 opened after it.
+
+4.3 Group release
+-----------------
+
+From release 1.2, ``RELEASE`` discards one open group and leaves every other
+entry of the group table as it is. The written value is a group ID, and the
+write is looked up on that group's slot as a contribution of the group would
+be. It hits if the entry is valid and holds that group, and misses
+otherwise. On a hit the entry is freed, the group's sums are discarded and
+``OPEN_GROUPS`` reads one less. On a miss nothing changes. In both cases no
+egress beat leaves, and ``RESULT_COUNT``, ``RETRY_COUNT`` and
+``REJECT_COUNT`` do not move.
+
+Firmware can clear a slot whose flits keep leaving as kind 1 by releasing
+each group ID that it believes idle. It need not know which group holds the
+slot, and the other 63 entries keep their partial sums.
+
+A release of group G must be written only when no contribution of G is
+staged or on its way to the block, which is the rule of ``FLUSH`` applied to
+one group. A contribution of G that arrives after the release opens a new
+instance of G (section 6.2). That instance waits for contributions that were
+counted before the release, so it may never complete and holds the entry
+again. The outcomes against other traffic are given in section 6.4.
 
 5 Egress link
 =============
@@ -521,10 +553,10 @@ on egress.
      - ``RETRY_COUNT`` + 1
 
 In a conflict the group that allocated first keeps the slot until it
-completes or is flushed. Each flit of the other group leaves as kind 1 until
-then, and its next flit after that allocates the slot. The group that holds
-the slot completes only if its senders keep sending while their other flits
-wait for retry (section 3.2).
+completes, is flushed or is released. Each flit of the other group leaves as
+kind 1 until then, and its next flit after that allocates the slot. The
+group that holds the slot completes only if its senders keep sending while
+their other flits wait for retry (section 3.2).
 
 6.2 Same slot at short distances
 --------------------------------
@@ -575,7 +607,7 @@ None of them changes the group table.
 -------------------------------
 
 Configuration packets act at their decision in arrival order, which gives
-the outcomes below.
+the outcomes below. The rows that name ``RELEASE`` apply from release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -598,13 +630,35 @@ the outcomes below.
        and the response leaves after that result
    * - Read behind a write to the same register
      - Returns the written value, or the old value if the write was ignored
+   * - ``RELEASE`` of an open group
+     - A hit. The entry is invalid after the decision
+   * - ``RELEASE`` of a group that is not open, or whose slot holds another
+       group
+     - A miss. Nothing changes
+   * - ``RELEASE`` behind a staged first contribution of its group
+     - The contribution allocates, and the release then discards it
+   * - ``RELEASE`` behind the completing contribution of its group
+     - The result leaves in its place, and the release finds nothing to free
+   * - ``RELEASE`` behind a completing contribution and a late duplicate of
+       its group
+     - The duplicate opens a new instance, which the release discards
+   * - Contribution of the released group, at an issue distance of 4 or more
+       after a ``RELEASE`` that hit
+     - Opens a new instance, whose sums start from its own elements
+   * - Contribution of another group on the slot after a ``RELEASE`` that
+       hit
+     - Allocates the slot
+   * - ``RELEASE`` and ``FLUSH`` in either order
+     - Each acts at its own decision, in arrival order
+   * - Read of ``OPEN_GROUPS`` behind a ``RELEASE``
+     - The value includes the release
 
 ``FLUSH`` is a recovery action. It must be written only when no contribution
 of an open group is still on its way to the block. A contribution that
 arrives after the flush opens a new instance of its group (section 6.2). That
 instance waits for contributions that were already counted before the flush,
 so it may never complete, and every flit of another group on its entry then
-leaves as kind 1 until the next flush.
+leaves as kind 1 until the next flush or a release of that group.
 
 6.5 Egress backpressure
 -----------------------

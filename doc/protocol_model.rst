@@ -14,11 +14,11 @@ run outside CI.
 ``group_table.m`` is a message model. Senders put contribution flits on the ingress link in any
 order, the block stages them, decides them one at a time in arrival order, and sends results and
 unreduced flits to egress. A flit that meets a conflict goes back to its sender, which may send it
-again at any later time. A configuration write of an expected count and a flush are packets on the
-same link and act at their decision. An arrival-order model, updated when a packet arrives, runs
-beside the block, and every decision and every egress flit is compared with it. A message that a
-state does not expect (a decision on a flit that is not staged, or a retry flit for a flit that was
-not bounced) is an error.
+again at any later time. A configuration write of an expected count, a flush and a release of one
+group are packets on the same link and act at their decision. An arrival-order model, updated when a
+packet arrives, runs beside the block, and every decision and every egress flit is compared with it.
+A message that a state does not expect (a decision on a flit that is not staged, or a retry flit for
+a flit that was not bounced) is an error.
 
 ``accumulate_pipeline.m`` is a cycle model. One rule is one clock cycle, in which a packet may issue
 if the previous one issued 4 or more cycles earlier. It contains the valid flip-flops, the tag and
@@ -53,6 +53,8 @@ traffic passes. The table below gives it.
 | Traffic                   | each source sends one flit to each | any packet at any issue slot,      |
 |                           | group, retries without limit       | unbounded                          |
 +---------------------------+------------------------------------+------------------------------------+
+| Releases                  | one, of any group, at any time     | not modelled                       |
++---------------------------+------------------------------------+------------------------------------+
 
 Two groups on one entry are needed for a conflict, and a third group on another entry is needed so
 that a flit between two flits of one group can write elsewhere. Two sources give one contribution
@@ -63,7 +65,8 @@ set of sources, the owning group, and a flag that is cleared when a contribution
 onto another group's sum), so a lost, double or foreign contribution changes the value.
 
 The message model runs in three modes chosen at the start state: clean traffic, traffic with one
-flush, and traffic with one duplicate (source 0 to G0) and one flit of G1 whose format differs.
+flush, and traffic with one duplicate (source 0 to G0) and one flit of G1 whose format differs. One
+release may be sent in every mode, so it also meets the flush, the duplicate and the count write.
 
 3 Properties
 ============
@@ -75,7 +78,7 @@ The properties of both models are listed in the table below.
 +=============+===============================================================+==============+
 | Ownership   | An entry holds only a group that hashes to it. A contribution | message      |
 |             | that was accepted stays in the sum of its own group until the |              |
-|             | group completes or is flushed.                                |              |
+|             | group completes, is flushed or is released.                   |              |
 +-------------+---------------------------------------------------------------+--------------+
 | Data        | A result holds exactly the expected number of contributions,  | message      |
 |             | none twice, and every accepted contribution of its group. The |              |
@@ -92,53 +95,79 @@ The properties of both models are listed in the table below.
 +-------------+---------------------------------------------------------------+--------------+
 | Forwarding  | At most one forward source matches a row.                     | pipeline     |
 +-------------+---------------------------------------------------------------+--------------+
+| Stuck entry | No flit is retried against an entry whose group has no        | message      |
+|             | contribution left to send.                                    |              |
++-------------+---------------------------------------------------------------+--------------+
 | Deadlock    | From every reachable state, a state is reachable in which     | message      |
-|             | every flit has left as a result, a reject or a flushed        |              |
-|             | contribution and every entry is free.                         |              |
+|             | every flit has left as a result, a reject, or a flushed or    |              |
+|             | released contribution and every entry is free.                |              |
 +-------------+---------------------------------------------------------------+--------------+
 
 The deadlock property is a possibility property. Completion follows from it under a fair
 arrival order, in which an order of arrivals that stays possible is not avoided for ever (a random
-arbiter is fair in this sense). It holds without any bound on the number of retries. In the flush
-mode it is checked only until a flush acts while flits are still on their way, and in the faulty
-mode only until a faulty flit is accepted, because both can leave an entry open for ever
-(section 6).
+arbiter is fair in this sense). It holds without any bound on the number of retries. The stuck
+entry check finds the usual cause of a deadlock, an entry that nothing can complete, at the first
+retry against it. Its counterexample is therefore short, while that of the deadlock property ends
+in an arbitrary state.
+
+Both checks are waived from the first of three events on, because each can leave an entry open for
+ever (section 6). These are a flush that acts while flits are still on their way, a faulty flit that
+is accepted, and a release that frees its group while a contribution of that group is still to come.
+A release that misses changes nothing and does not waive them. Releases are sent at any time, so the
+other properties also cover releases that break their rule of use.
 
 4 Results
 =========
 
-The runs below were measured with 4 threads. The times are those reported by the verifiers.
+The figures below are from the release 1.2 model in the current tree. The state and rule counts
+and the verifier times are those that ``make model`` reported with 4 threads. The wall clock of
+each model was measured with ``/usr/bin/time make -C model/protocol run-<model>`` from an empty
+``build/model``, so it includes translation and compilation. ``make model`` took 18 s in all.
 
-+----------------------------+-------------+---------------+--------+
-| Model                      | States      | Rules fired   | Time   |
-+============================+=============+===============+========+
-| ``group_table.m``          | 462,193     | 1,064,234     | 2 s    |
-+----------------------------+-------------+---------------+--------+
-| ``accumulate_pipeline.m``  | 1,659,814   | 3,341,472     | 4 s    |
-+----------------------------+-------------+---------------+--------+
++----------------------------+-------------+---------------+----------+------------+
+| Model                      | States      | Rules fired   | Verifier | Wall clock |
++============================+=============+===============+==========+============+
+| ``group_table.m``          | 2,616,182   | 6,119,234     | 9 s      | 12.0 s     |
++----------------------------+-------------+---------------+----------+------------+
+| ``accumulate_pipeline.m``  | 1,659,814   | 3,341,472     | 4 s      | 6.9 s      |
++----------------------------+-------------+---------------+----------+------------+
+
+The message model has grown from 462,193 states in release 1.1, because a release can now be sent
+in every mode.
 
 Each property was seen to fail on a broken variant. ``make -C model/protocol broken`` builds the
-variants in the table below and fails unless each one fails with its own message.
+variants in the table below and fails unless each one fails with its own message. A variant runs
+on one thread, so that its counterexample is the same on every run. The states are those explored
+up to the failure, and the wall clock is that of ``/usr/bin/time make -C model/protocol
+broken-<variant>``. The whole target took 51 s.
 
-+----------------------+--------------------------------------------------+---------------------+
-| Variant              | Change                                           | Failure             |
-+======================+==================================================+=====================+
-| retry_blocks         | a sender holds its other flits behind a retry    | deadlock            |
-+----------------------+--------------------------------------------------+---------------------+
-| config_at_arrival    | the count write acts when it enters staging      | order               |
-+----------------------+--------------------------------------------------+---------------------+
-| late_after_flush     | deadlock also checked after a flush              | deadlock            |
-+----------------------+--------------------------------------------------+---------------------+
-| late_duplicate       | deadlock also checked after a faulty flit        | deadlock            |
-+----------------------+--------------------------------------------------+---------------------+
-| untagged_forward     | forward match on slot and row only               | data                |
-+----------------------+--------------------------------------------------+---------------------+
-| stage_d_only         | forward from stage D only                        | macro               |
-+----------------------+--------------------------------------------------+---------------------+
-| no_history1          | no history 1, distance 7 reads the bank          | macro               |
-+----------------------+--------------------------------------------------+---------------------+
-| read_always          | every row is read, forwarded or not              | macro               |
-+----------------------+--------------------------------------------------+---------------------+
++--------------------+--------------------------------------+-------------+-----------+------------+
+| Variant            | Change                               | Failure     | States    | Wall clock |
++====================+======================================+=============+===========+============+
+| retry_blocks       | a sender holds its other flits       | deadlock    | 2,491,064 | 23.8 s     |
+|                    | behind a retry                       |             |           |            |
++--------------------+--------------------------------------+-------------+-----------+------------+
+| config_at_arrival  | the count write acts when it enters  | order       | 382       | 2.2 s      |
+|                    | staging                              |             |           |            |
++--------------------+--------------------------------------+-------------+-----------+------------+
+| late_after_flush   | deadlock also checked after a flush  | stuck entry | 40,225    | 2.3 s      |
++--------------------+--------------------------------------+-------------+-----------+------------+
+| late_duplicate     | deadlock also checked after a faulty | stuck entry | 52,855    | 3.0 s      |
+|                    | flit                                 |             |           |            |
++--------------------+--------------------------------------+-------------+-----------+------------+
+| late_after_release | deadlock also checked after a        | stuck entry | 32,616    | 2.2 s      |
+|                    | release with a contribution still to |             |           |            |
+|                    | come                                 |             |           |            |
++--------------------+--------------------------------------+-------------+-----------+------------+
+| untagged_forward   | forward match on slot and row only   | data        | 3,890     | 3.3 s      |
++--------------------+--------------------------------------+-------------+-----------+------------+
+| stage_d_only       | forward from stage D only            | macro       | 515       | 2.8 s      |
++--------------------+--------------------------------------+-------------+-----------+------------+
+| no_history1        | no history 1, distance 7 reads the   | macro       | 515       | 4.1 s      |
+|                    | bank                                 |             |           |            |
++--------------------+--------------------------------------+-------------+-----------+------------+
+| read_always        | every row is read, forwarded or not  | macro       | 515       | 5.0 s      |
++--------------------+--------------------------------------+-------------+-----------+------------+
 
 5 Decisions
 ===========
@@ -176,6 +205,9 @@ specification.
    recovery action, to be used when no contribution of an open group is still on its way. A count
    write that lowers a count between two flits of one group splits the group, and each later
    flit completes under the new count.
+9. Release. A release acts in arrival order and frees only the entry that holds its own group. It
+   is a recovery action like a flush, to be used when no contribution of its group is still to
+   come, because a contribution decided after it opens a new instance.
 
 6 Findings
 ==========
@@ -202,18 +234,25 @@ count of 2, which no flit will complete, and every G1 flit bounces until the nex
 case: flush between the two contributions of a group, then flits of another group on the same
 entry, which must leave as kind 1, with OPEN_GROUPS reading 1.
 
+Release with a contribution on its way (message model, ``late_after_release``). Source 0 sends G0,
+which allocates entry 0 with an expected count of 2, and a release of G0 behind it discards the
+entry. Source 1's G0 flit then allocates a new G0, which waits for source 0. Source 0 never sends
+G0 again, because its flit was accepted, so the entry stays held and source 0's G1 flit meets it
+and leaves as a retry. The release carries the rule of a flush for its own group (section 5, item
+9). Bench case: a release between the two contributions of a group, then flits of another group
+on the same entry, which must leave as kind 1, with OPEN_GROUPS reading 1.
+
 Duplicate after completion (message model, ``late_duplicate``). Sources 0 and 1 complete G0. A
 duplicate of source 0's G0 flit then finds entry 0 free and allocates a new G0, which never
 completes and blocks G1 as above. A duplicate is recognised only while its group is open. Bench
 case: a duplicate after the result, checked for a kind 1 retry of the other group and OPEN_GROUPS
 of 1.
 
-Forward from a rejected flit (pipeline model, ``untagged_forward``). G2 from source 0 allocates in
-cycle 0, a count write issues in cycle 6, a duplicate from source 0 is rejected in cycle 10, and
-G2 from source 1 issues in cycle 14. Without the decision in the match it takes the rejected
-flit's stage D in cycle 16 and counts source 0 twice. Bench cases: a rejected duplicate and a
-conflicting flit four cycles after a writer of the slot, followed four cycles later by a flit of
-the writer's group.
+Forward from a rejected flit (pipeline model, ``untagged_forward``). G0 from source 0 allocates in
+cycle 0, a duplicate from source 0 is rejected in cycle 4, and G0 from source 1 issues in cycle 8.
+Without the decision in the match it takes the rejected flit's stage D in cycle 10 and counts source
+0 twice. Bench cases: a rejected duplicate and a conflicting flit four cycles after a writer of the
+slot, followed four cycles later by a flit of the writer's group.
 
 Forward from stage D only (pipeline model, ``stage_d_only``). G2 from source 0 issues in cycle 0
 and G2 from source 1 in cycle 5. Its read of row 0 at the end of cycle 5 comes before the write at
@@ -221,7 +260,7 @@ the end of cycle 7, so the sum misses source 0. With a second flit in cycle 7 in
 meets the write on one edge, which is the first failure that this variant reports. Bench cases:
 same-slot distances 4, 5, 6, 7, 8 and 9, each with a count of 32 so that all four rows are active.
 
-Read on the write edge (pipeline model, ``no_history1`` and ``read_always``). G2 from source 0
+Read on the write edge (pipeline model, ``no_history1`` and ``read_always``). G0 from source 0
 issues in cycles 0 and 7. The second flit's row 0 read at the end of cycle 7 meets the first
 flit's row 0 write. Without history 1 the data is used. With history 1 but no read skip the data
 is unused, but the macro model still reports the read. Bench case: distance 7, which also shows

@@ -90,8 +90,10 @@ is copied into the result buffer during those cycles, beat by beat, and its
 bank read data is discarded. It is not kept in staging until it leaves,
 because that would hold back its credits and lengthen the credit loop
 (section 12.2). A configuration write acts on ``config_regs`` after its
-decision, and a read puts one response beat into the result buffer. The
-egress packer drains the result buffer in issue order onto the notch edge.
+decision, and a read puts one response beat into the result buffer. From
+release 1.2 a write to ``RELEASE`` acts on the group table instead (section
+4.3). The egress packer drains the result buffer in issue order onto the
+notch edge.
 
 The read bus of each bank is 256 bits wide and runs from the macros in the arm
 of the L to the lanes at the inner corner. The write-back bus carries the same
@@ -131,8 +133,9 @@ is computed in that cycle and registered at its end.
        entry of the result buffer
    * - 3
      - The registered decision acts: table write-back, valid bits, status
-       counters, a configuration write or flush, and the header push into
-       the header FIFO. Row 0 is in stage A, which holds the forward mux
+       counters, a configuration write or flush, a release (release 1.2),
+       and the header push into the header FIFO. Row 0 is in stage A, which
+       holds the forward mux
    * - 4 to 6
      - Stages B, C and D of row 0. Rows 1 to 3 follow one cycle apart
    * - 7
@@ -347,11 +350,55 @@ listed are written as 0 and not read.
      - Arrival count
 
 Reset and a flush clear the 64 valid bits in one cycle, because they are
-flip-flops. The decision rules that use these words are given in Coloane-RED
-interface, section 6.1. The same document gives the rules that keep the table
-live, which are the sender retry rule (section 3.2), the outcome of a late
-duplicate (section 6.2) and the use of ``FLUSH`` for recovery only
-(section 6.4).
+flip-flops. From release 1.2 a release clears the valid bit of one slot
+(section 4.3). The decision rules that use these words are given in
+Coloane-RED interface, section 6.1. The same document gives the rules that
+keep the table live, which are the sender retry rule (section 3.2), the
+outcome of a late duplicate (section 6.2) and the use of ``FLUSH`` and
+``RELEASE`` for recovery only (sections 6.4 and 4.3).
+
+4.3 Group release
+-----------------
+
+Release 1.2 adds the ``RELEASE`` register at 0x11, which frees the table
+entry of one group (Coloane-RED interface, section 4.3). It is built as an
+ECO on the release 1.1 database and changes ingress, the decision and the
+valid bits as described below.
+
+At ingress, ``port_release`` is set after the port registers when
+``port_type`` is ``TYPE_WRITE`` and ``port_group`` is 0x11. The flit queue
+entry of such a packet takes its group and its hash from ``port_data[31:0]``
+in place of ``port_group``, so the release is looked up on the slot of the
+group that it names. Each of the 12 queue entries holds a one-bit
+``release_flag``, written with the header, and ``flit_release`` is loaded
+from the head entry at issue with the other flit fields. A read of 0x11, a
+packet of type 3 and a contribution to group 0x11 are not releases.
+
+The release is decided in cycle 2 with its own code, ``DECIDE_RELEASE``
+(3'd7), which is taken ahead of every other code whenever ``flit_release``
+is set. Codes 0 to 6 keep their values. The hit is registered in
+``complete``, and it is set when the valid bit of the slot is set and the
+entry's group equals ``flit_group``. A release is never decided as a
+configuration write. Register writes and ``FLUSH`` are decoded from
+``flit_group`` in cycle 3, where a release carries the released ID, so a
+release decided as a write would act on the register whose address equals
+that ID (a release of group 0x10 would flush the table).
+
+In cycle 3 a hit clears the valid bit of ``flit_slot`` at the end of the
+cycle, and ``OPEN_GROUPS`` falls by one. No result counter moves, no header
+is pushed and no room in the result buffer is taken. A miss changes nothing.
+
+A release issues like a configuration write. It takes one issue slot and
+sends no rows, so it is a bubble to forwarding (section 3.3), and it
+produces no egress beat. After a hit, the next contribution on the slot
+allocates and loads its own widened elements, as every first contribution
+does.
+
+The RTL gains 13 register bits, which are the 12 ``release_flag`` bits and
+``flit_release``. Synthesis recodes the decision register one-hot, and
+``DECIDE_RELEASE`` takes a state bit of its own, so the netlist gains 14
+flip-flops. The ECO adds them as scan flip-flops and stitches each into a
+different chain.
 
 5 Arithmetic
 ============
@@ -706,10 +753,10 @@ measure the rest.
    * - ``egr_ready`` input delay
      - 500 ps
      - signoff
-   * - Egress output delay
+   * - Egress and ``ing_link_up`` output delay
      - 445 ps
      - signoff
-   * - ``ing_credit`` and ``ing_link_up`` output delay
+   * - ``ing_credit`` output delay
      - 555 ps
      - signoff
    * - Scan ports in shift

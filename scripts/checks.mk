@@ -12,6 +12,8 @@ CHECKS_SPEF     ?= $(if $(filter %/6_final.odb,$(CHECKS_DB)),$(wildcard $(CHECKS
 CHECKS_NETLIST  ?=
 CHECKS_SDC      ?= constraints/func.sdc
 CHECKS_THREADS  ?= 4
+CHECKS_WORK     ?= build/checks
+CHECKS_DESIGN   ?= design.json
 
 CHECKS_OPENROAD    = timeout 1200 openroad -no_init -threads $(CHECKS_THREADS) -exit
 CHECKS_NETLIST_ARG = $(if $(CHECKS_NETLIST),--netlist $(CHECKS_NETLIST))
@@ -28,7 +30,7 @@ own-checks:
 	done; exit $$status
 
 check-reset-x:
-	scripts/reset_x_sim
+	scripts/reset_x_sim --design $(CHECKS_DESIGN) --work $(CHECKS_WORK)/reset_x
 
 # Utilization of the L and the notch keep-outs on the checked database; the
 # synthesis and floorplan databases come from the base variant.
@@ -43,7 +45,7 @@ check-vt:
 	CHECK_DB=$(CHECKS_DB) $(CHECKS_OPENROAD) scripts/vt_share.tcl
 
 check-scan:
-	scripts/scan_shift_sim --db $(CHECKS_DB) $(CHECKS_NETLIST_ARG)
+	scripts/scan_shift_sim --db $(CHECKS_DB) $(CHECKS_NETLIST_ARG) --work $(CHECKS_WORK)/scan
 
 check-clock:
 	@status=0; for corner in slow fast; do \
@@ -53,10 +55,10 @@ check-clock:
 
 # Power by group on the same database and activity, after the ratios
 check-power:
-	scripts/power_ratio --db $(CHECKS_DB) --sdc $(CHECKS_SDC) $(CHECKS_NETLIST_ARG) $(CHECKS_SPEF_ARG)
-	POWER_DB=$(CHECKS_DB) POWER_SDC=$(CHECKS_SDC) POWER_SPEF=$(CHECKS_SPEF) POWER_VCD_DIR=build/checks/power \
-	  POWER_RUNS="workload idle load25" $(CHECKS_OPENROAD) scripts/power_groups.tcl > build/checks/power/groups.log
-	grep '^POWER' build/checks/power/groups.log
+	scripts/power_ratio --db $(CHECKS_DB) --sdc $(CHECKS_SDC) $(CHECKS_NETLIST_ARG) $(CHECKS_SPEF_ARG) --work $(CHECKS_WORK)/power
+	POWER_DB=$(CHECKS_DB) POWER_SDC=$(CHECKS_SDC) POWER_SPEF=$(CHECKS_SPEF) POWER_VCD_DIR=$(CHECKS_WORK)/power \
+	  POWER_RUNS="workload idle load25" $(CHECKS_OPENROAD) scripts/power_groups.tcl > $(CHECKS_WORK)/power/groups.log
+	grep '^POWER' $(CHECKS_WORK)/power/groups.log
 
 # Classes of the ECO router's last markers, each checked again on the written
 # database by the router's own checker. Not part of own-checks: it takes

@@ -9,7 +9,7 @@ THREADS ?= 4
 LIMIT   ?= 300
 
 MODELS     := group_table accumulate_pipeline
-RUMURFLAGS := --threads $(THREADS) --deadlock-detection off --colour off
+RUMURFLAGS := --deadlock-detection off --colour off
 CFLAGS     := -std=c11 -O2 -mcx16
 LDLIBS     := -lpthread
 
@@ -23,7 +23,7 @@ $(BUILD) $(BUILD)/broken:
 
 # verifiers
 $(BUILD)/%.c: %.m | $(BUILD)
-	$(RUMUR) $(RUMURFLAGS) --output $@ $<
+	$(RUMUR) $(RUMURFLAGS) --threads $(THREADS) --output $@ $<
 
 $(BUILD)/%: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $< $(LDLIBS)
@@ -36,13 +36,15 @@ $(addprefix run-,$(MODELS)): run-%: $(BUILD)/%
 
 # broken variants, each must fail with its own message
 # arguments: variant, model, constant, value, expected message
+# A variant runs on one thread, so that its counterexample is the same on
+# every run.
 define variant
 .PHONY: broken-$(1)
 broken: broken-$(1)
 broken-$(1): $(2).m | $(BUILD)/broken
 	sed 's/^\(  $(3) *: *\)[a-z0-9]*;/\1$(4);/' $$< > $(BUILD)/broken/$(1).m
 	grep -q '^  $(3) *: *$(4);' $(BUILD)/broken/$(1).m
-	$(RUMUR) $(RUMURFLAGS) --output $(BUILD)/broken/$(1).c $(BUILD)/broken/$(1).m
+	$(RUMUR) $(RUMURFLAGS) --threads 1 --output $(BUILD)/broken/$(1).c $(BUILD)/broken/$(1).m
 	$(CC) $(CFLAGS) -o $(BUILD)/broken/$(1) $(BUILD)/broken/$(1).c $(LDLIBS)
 	! timeout $(LIMIT) $(BUILD)/broken/$(1) > $(BUILD)/broken/$(1).log 2>&1
 	grep -q '$(5)' $(BUILD)/broken/$(1).log
@@ -50,11 +52,13 @@ broken-$(1): $(2).m | $(BUILD)/broken
 endef
 
 LIVENESS := liveness property "every group completes" violated
+STUCK    := flit retried against a stuck entry
 
 $(eval $(call variant,retry_blocks,group_table,HOL_RETRY,true,$(LIVENESS)))
 $(eval $(call variant,config_at_arrival,group_table,CONFIG_AT_ARRIVAL,true,decision differs from the arrival-order model))
-$(eval $(call variant,late_after_flush,group_table,LIVE_AFTER_FLUSH,true,$(LIVENESS)))
-$(eval $(call variant,late_duplicate,group_table,LIVE_AFTER_FAULT,true,$(LIVENESS)))
+$(eval $(call variant,late_after_flush,group_table,LIVE_AFTER_FLUSH,true,$(STUCK)))
+$(eval $(call variant,late_duplicate,group_table,LIVE_AFTER_FAULT,true,$(STUCK)))
+$(eval $(call variant,late_after_release,group_table,LIVE_AFTER_RELEASE,true,$(STUCK)))
 $(eval $(call variant,untagged_forward,accumulate_pipeline,TAGGED_FORWARD,false,sum differs from the arrival-order model))
 $(eval $(call variant,stage_d_only,accumulate_pipeline,FORWARD_DEPTH,1,bank read met a write of the same row))
 $(eval $(call variant,no_history1,accumulate_pipeline,FORWARD_DEPTH,3,bank read met a write of the same row))

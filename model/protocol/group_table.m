@@ -14,10 +14,11 @@ const
   WRITE_VALUE : 1;
 
   -- variant switches
-  HOL_RETRY         : false;
-  CONFIG_AT_ARRIVAL : false;
-  LIVE_AFTER_FLUSH  : false;
-  LIVE_AFTER_FAULT  : false;
+  HOL_RETRY          : false;
+  CONFIG_AT_ARRIVAL  : false;
+  LIVE_AFTER_FLUSH   : false;
+  LIVE_AFTER_FAULT   : false;
+  LIVE_AFTER_RELEASE : false;
 
 type
   source_t : 0..SOURCES-1;
@@ -28,7 +29,7 @@ type
   count_t  : 0..2;
   depth_t  : 0..QUEUE;
 
-  packet_t : enum { Contribution, CountWrite, Flush };
+  packet_t : enum { Contribution, CountWrite, Flush, Release };
   kind_t   : enum { Silent, Result, Retry, Reject };
   status_t : enum { Unsent, Returned, Staged, Bounced, Accepted, Finished, Dropped, Refused };
   mode_t   : enum { Clean, Flushing, Faulty };
@@ -88,8 +89,10 @@ var
   mismatch_sent  : boolean;
   write_sent     : boolean;
   flush_sent     : boolean;
+  release_sent   : boolean;
   flushed        : boolean;
   faulted        : boolean;
+  released       : boolean;
 
 -- hash
 function Slot(g : group_t) : entry_t;
@@ -108,7 +111,7 @@ begin
   return 0;
 end;
 
-procedure Release(var e : entry_rec);
+procedure Invalidate(var e : entry_rec);
 begin
   undefine e;
   e.valid := false;
@@ -131,7 +134,13 @@ begin
 
   case Flush:
     for i : entry_t do
-      Release(t[i]);
+      Invalidate(t[i]);
+    end;
+
+  case Release:
+    e := Slot(f.group);
+    if t[e].valid & t[e].group = f.group then
+      Invalidate(t[e]);
     end;
 
   case Contribution:
@@ -150,7 +159,7 @@ begin
       if t[e].expected = 1 then
         out.kind := Result;
         out.sum := t[e].sum;
-        Release(t[e]);
+        Invalidate(t[e]);
       end;
     elsif t[e].group = f.group then
       if f.matches != t[e].matches | t[e].bitmap[f.source] then
@@ -164,7 +173,7 @@ begin
         if t[e].arrivals = t[e].expected then
           out.kind := Result;
           out.sum := t[e].sum;
-          Release(t[e]);
+          Invalidate(t[e]);
         end;
       end;
     else
@@ -207,12 +216,25 @@ begin
   return n;
 end;
 
-function Pending() : boolean;
+function PendingOf(g : group_t) : boolean;
 begin
-  return exists s : source_t do exists g : group_t do
+  return exists s : source_t do
     status[s][g] = Unsent | status[s][g] = Returned |
     status[s][g] = Staged | status[s][g] = Bounced
-  endexists endexists;
+  endexists;
+end;
+
+function Pending() : boolean;
+begin
+  return exists g : group_t do PendingOf(g) endexists;
+end;
+
+-- deadlock checks waived
+function Waived() : boolean;
+begin
+  return (flushed & !LIVE_AFTER_FLUSH) |
+         (faulted & !LIVE_AFTER_FAULT) |
+         (released & !LIVE_AFTER_RELEASE);
 end;
 
 -- arrival
@@ -326,6 +348,24 @@ begin
   Arrive(f);
 end;
 
+ruleset g : group_t do
+  rule "send release"
+    staged < STAGING & !release_sent
+  ==>
+  var
+    f : flit_t;
+  begin
+    undefine f;
+    f.packet := Release;
+    f.group := g;
+    f.source := 0;
+    f.matches := true;
+    f.fault := false;
+    release_sent := true;
+    Arrive(f);
+  end;
+end;
+
 -- decision at the head of staging
 rule "decide"
   staged > 0 & queued < EGRESS
@@ -359,6 +399,23 @@ begin
     end;
   end;
 
+  -- A release that frees its group while a contribution of the group is still
+  -- to come breaks its rule of use, and it waives the deadlock checks as a
+  -- flush does. A release that misses changes nothing and waives nothing.
+  if f.packet = Release then
+    e := Slot(f.group);
+    if table[e].valid & table[e].group = f.group then
+      if PendingOf(f.group) then
+        released := true;
+      end;
+      for s : source_t do
+        if status[s][f.group] = Accepted then
+          status[s][f.group] := Dropped;
+        end;
+      end;
+    end;
+  end;
+
   if f.packet = Contribution & !f.fault then
     if status[f.source][f.group] != Staged then
       error "decision on a flit that is not staged";
@@ -385,6 +442,12 @@ begin
   if f.packet = Contribution then
     if f.fault & (out.kind = Result | out.kind = Silent) then
       faulted := true;
+    end;
+
+    -- An entry whose group has no contribution left to send never frees, so
+    -- a flit retried against it is retried for ever.
+    if out.kind = Retry & !Waived() & !PendingOf(table[e].group) then
+      error "flit retried against a stuck entry";
     end;
 
     if !f.fault then
@@ -470,8 +533,8 @@ startstate
 begin
   mode := m;
   for e : entry_t do
-    Release(table[e]);
-    Release(golden_table[e]);
+    Invalidate(table[e]);
+    Invalidate(golden_table[e]);
   end;
   regs[0] := 2;
   regs[1] := 1;
@@ -492,8 +555,10 @@ begin
   mismatch_sent := false;
   write_sent := false;
   flush_sent := false;
+  release_sent := false;
   flushed := false;
   faulted := false;
+  released := false;
 end;
 end;
 
@@ -522,7 +587,6 @@ invariant "arrivals equal the contributors in the sum"
 
 -- deadlock
 liveness "every group completes"
-  (flushed & !LIVE_AFTER_FLUSH) |
-  (faulted & !LIVE_AFTER_FAULT) |
+  Waived() |
   (staged = 0 & queued = 0 & !Pending() &
    forall e : entry_t do !table[e].valid endforall);

@@ -19,6 +19,7 @@ KIND_READ = 3
 
 ADDRESS_EXPECT_COUNT = range(0x00, 0x08)
 ADDRESS_FLUSH = 0x10
+ADDRESS_RELEASE = 0x11
 ADDRESS_RESULT_COUNT = 0x20
 ADDRESS_RETRY_COUNT = 0x21
 ADDRESS_REJECT_COUNT = 0x22
@@ -249,7 +250,8 @@ class Entry:
 
 
 class Model:
-    def __init__(self):
+    def __init__(self, release=False):
+        self.release = release
         self.reset()
 
     def reset(self):
@@ -300,6 +302,9 @@ class Model:
         return Egress(KIND_RETRY, flit.group, flit.source, flit.fmt, flit.count, flit.beats, flit.flit_id)
 
     def decide(self, flit):
+        if flit.typ == TYPE_WRITE and self.release and flit.group == ADDRESS_RELEASE:
+            self.discard(flit.beats[0] & 0xFFFFFFFF)
+            return None
         if flit.typ == TYPE_WRITE:
             self.write(flit.group, flit.beats[0] & 0xFFFFFFFF)
             self.decisions.append("write")
@@ -358,6 +363,14 @@ class Model:
         elif address == ADDRESS_FLUSH:
             for entry in self.table:
                 entry.valid = False
+
+    def discard(self, group):
+        entry = self.table[group_index(group)]
+        if entry.valid and entry.group == group:
+            entry.valid = False
+            self.decisions.append("release")
+        else:
+            self.decisions.append("release miss")
 
     def read(self, address):
         if address in ADDRESS_EXPECT_COUNT:
@@ -517,6 +530,17 @@ def self_test(samples=200000, seed=7):
     assert len(out) == 1 and out[0].kind == KIND_RESULT
     assert out[0].beats == pack_elements(FORMAT_FP16, [0x4000] * ELEMENTS)
     assert model.beat(0, 0) == []
+
+    # Release
+    for release, still_open in ((False, 1), (True, 0)):
+        model = Model(release=release)
+        model.beat(1, elements[0], 5, 1, FORMAT_FP16, 32, TYPE_CONTRIBUTION, 0)
+        model.beat(0, elements[1])
+        assert model.beat(1, 0x10, ADDRESS_RELEASE, 0, 0, 0, TYPE_WRITE, 1) == []
+        assert model.beat(1, 5 | 7 << 32, ADDRESS_RELEASE, 0, 0, 0, TYPE_WRITE, 2) == []
+        assert model.open_groups() == still_open and model.expect_count[5] == EXPECT_RESET
+        out = model.beat(1, 5, ADDRESS_RELEASE, 0, 0, 0, TYPE_READ, 3)
+        assert out[0].beats == [0]
     assert group_index(0xFFFFFFFF) == 0x3C
     assert group_index(0x80000000) == 0x02
     assert group_index(0x00000041) == 0x01 ^ 0x01
