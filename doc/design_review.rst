@@ -327,3 +327,53 @@ F4.
      - ``signoff-1.1``: the ECO routed on its first pass, with
        5 such nets routed again
      - Passes
+
+5 Release 1.2 findings
+======================
+
+The plan for release 1.2, the ``RELEASE`` register added by ECO to release
+1.1, was reviewed before the change was made, and two findings came back.
+The table below gives them as E1 and E2, each with the test or run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - E1
+     - A release that misses was left to the configuration-write decision.
+       Register writes and ``FLUSH`` are decoded from the group field,
+       which holds the released ID, so a missed release of 0x10 would
+       flush all 64 entries and one of 5 would set ``EXPECT_COUNT5`` to 5.
+       A hit decided as a completion would count a result and push a
+       header that no row fills
+     - High
+     - A release has its own decision code, ``DECIDE_RELEASE``, with the
+       hit in ``complete``. It moves only the valid bit and
+       ``OPEN_GROUPS``, and 0x11 is recognized at ingress on a first beat
+       of type 1 (Coloane-RED specification, section 4.3)
+     - Release 1.2 bench, run ``test=config``: releases of IDs 1, 5, 7 and
+       0x10 on an empty slot, on a slot held by another group and open,
+       each followed by reads of ``OPEN_GROUPS`` and all eight
+       ``EXPECT_COUNTn``, and a contribution to group 0x11
+     - Passes on RTL
+   * - E2
+     - With an expected count of 2, group G allocates from source 0, a
+       release of G discards it, and G's source 1 opens a new instance
+       that waits for source 0, which never sends again. The entry is held
+       and every flit of another group on the slot leaves as kind 1
+     - Medium
+     - A release of G must be written only when no contribution of G is
+       staged or on its way, as for ``FLUSH`` (Coloane-RED interface,
+       section 4.3)
+     - Group-table model: deadlock-free under the rule, and variant
+       ``late_after_release`` fails with this trace. Release 1.2 bench,
+       run ``test=config``: the trace in FP32 and FP16, with two flits of
+       another group leaving as kind 1 and ``OPEN_GROUPS`` reading 1
+     - Passes on RTL

@@ -722,6 +722,13 @@ A write of ``FLUSH`` discards all open groups. It is meant for recovery and
 may be sent only when no contribution of an open group is still on its way
 (Coloane-RED interface, section 6.4).
 
+From release 1.2 a write of ``RELEASE`` (0x11) with a group ID in
+``ing_data[31:0]`` discards that one group if it is open, and changes
+nothing otherwise. It produces no egress beat, and a hit lowers
+``OPEN_GROUPS`` by one. The rule of ``FLUSH`` applies to the released group:
+no contribution of it may be staged or on its way (Coloane-RED interface,
+section 4.3). Release 1.1 ignores the write.
+
 8 Scan
 ======
 

@@ -375,8 +375,8 @@ from the head entry at issue with the other flit fields. A read of 0x11, a
 packet of type 3 and a contribution to group 0x11 are not releases.
 
 The release is decided in cycle 2 with its own code, ``DECIDE_RELEASE``
-(3'd7), which is taken ahead of every other code whenever ``flit_release``
-is set. Codes 0 to 6 keep their values. The hit is registered in
+(3'd7), which a configuration write with ``flit_release`` set takes in
+place of ``DECIDE_WRITE``. Codes 0 to 6 keep their values. The hit is registered in
 ``complete``, and it is set when the valid bit of the slot is set and the
 entry's group equals ``flit_group``. A release is never decided as a
 configuration write. Register writes and ``FLUSH`` are decoded from

@@ -67,8 +67,8 @@ release-synth: $(R12_KEYS)/synth.done
 R12_LIBS     = $(foreach group,SIMPLE AO OA INVBUF,$(R12)/lib/$(group)_RVT_SS.lib)
 R12_PATCH    = $(R12)/patch
 
-R12_ECO_INPUTS = flow/backend.mk flow/set_rc.tcl flow/release_eco.tcl flow/release_patch.v \
-                 flow/release_patch.py
+R12_ECO_INPUTS = flow/backend.mk flow/set_rc.tcl flow/release_eco.tcl flow/cut_nets.tcl flow/release_patch.v \
+                 flow/release_patch.py constraints/func.sdc
 
 # The ECO starts from whatever release 1.1 database is there, so that working
 # runs need no release 1.1 rebuild. make signoff builds that database first.
@@ -78,8 +78,9 @@ $(R12_KEYS)/eco.key: FORCE
 	@test -s $(ECO_RESULTS)/6_final.odb || { echo "release.mk: no release 1.1 database in $(ECO_RESULTS)"; exit 1; }
 	$(call write_key,$(R12_START) $(R12_ECO_INPUTS),$(DONT_USE))
 
-# The patch logic is mapped on RVT cells at the slow corner, as its own
-# module, then added cell by cell.
+# The patch logic is mapped for area on RVT cells at the slow corner, as
+# its own module, then added cell by cell. The ECO sizes what its timing
+# needs.
 $(R12_KEYS)/eco.done: $(R12_KEYS)/eco.key
 	mkdir -p $(R12)/lib $(R12_PATCH)
 	for group in SIMPLE AO OA INVBUF; do \
@@ -87,12 +88,14 @@ $(R12_KEYS)/eco.done: $(R12_KEYS)/eco.key
 	done
 	yosys -q -l $(R12_PATCH)/yosys.log -p "read_verilog -sv flow/release_patch.v; \
 	  synth -top release_patch -flatten; \
-	  abc -D 1111 $(addprefix -liberty ,$(R12_LIBS)) -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7*; \
+	  abc $(addprefix -liberty ,$(R12_LIBS)) -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* \
+	    -script +strash;&get,-n;&fraig,-x;&put;dc2;strash;&get,-n;&dch,-f;&nf,-R,1000;&put; \
 	  opt_clean -purge; tee -o $(R12_PATCH)/stat.txt stat; write_json $(R12_PATCH)/release_patch.json"
 	python3 flow/release_patch.py $(R12_PATCH)/release_patch.json $(R12_PATCH)/release_patch.tcl
 	rm -f $(WORK_HOME)/reports/asap7/coloane_red/release/7_release_eco.rpt
 	$(ORFS_BACKEND) FLOW_VARIANT=release run RUN_SCRIPT=$(CURDIR)/flow/release_eco.tcl RUN_LOG_NAME_STEM=7_release \
-	  ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS) RELEASE_PATCH_TCL=$(CURDIR)/$(R12_PATCH)/release_patch.tcl
+	  ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS) RELEASE_PATCH_TCL=$(CURDIR)/$(R12_PATCH)/release_patch.tcl \
+	  ECO_FUNC_SDC=$(CURDIR)/constraints/func.sdc
 	test -s $(WORK_HOME)/reports/asap7/coloane_red/release/7_release_eco.rpt
 	$(ORFS_BACKEND) FLOW_VARIANT=release do-gds
 	touch $@

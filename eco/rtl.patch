@@ -150,13 +150,13 @@
      end
    end
  
-@@ -144,6 +147,9 @@
-     complete_now = 1'b0;
+@@ -145,7 +148,8 @@
      if (!decide_stage) begin
        decision_now = DECIDE_NONE;
-+    end else if (flit_release) begin
-+      decision_now = DECIDE_RELEASE;
-+      complete_now = slot_valid & (entry_group == flit_group);
      end else if (flit_type == TYPE_WRITE) begin
-       decision_now = DECIDE_WRITE;
+-      decision_now = DECIDE_WRITE;
++      decision_now = flit_release ? DECIDE_RELEASE : DECIDE_WRITE;
++      complete_now = flit_release & slot_valid & (entry_group == flit_group);
      end else if (flit_type == TYPE_READ) begin
+       decision_now = DECIDE_READ;
+     end else if (!flit_eligible) begin

@@ -3,8 +3,8 @@
 # =============================================================================
 
 # Run through ORFS's run target in the release variant. ECO_SOURCE is
-# release 1.1's sign-off results folder and RELEASE_PATCH_TCL the patch
-# cells that flow/release_patch.py lists. Cells are only added: no cell of
+# release 1.1's sign-off results folder, RELEASE_PATCH_TCL the patch cells
+# that flow/release_patch.py lists and ECO_FUNC_SDC the functional SDC. Cells are only added: no cell of
 # release 1.1 is moved, removed or resized.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
@@ -58,11 +58,34 @@ proc new_net {name} {
   return $net
 }
 
+# Release 1.1's nets on functional paths within 50 ps of failing setup at
+# SS keep their wires, unless a pin of theirs changes. In the fourth trial
+# the wires of cells beside new ones were all routed again, and the
+# egr_ready path to egress.egr_data[73] went from +8.4 to +4.6 ps.
+read_spef $::env(ECO_SOURCE)/6_final.spef
+set ::clock_tree_built 1
+read_sdc $::env(ECO_FUNC_SDC)
+set_propagated_clock [all_clocks]
+foreach path_end [find_timing_paths -path_delay max -slack_max 50 -group_path_count 100000 -endpoint_path_count 1] {
+  foreach pin [[$path_end path] pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      set critical([[$iterm getNet] getName]) 1
+    }
+  }
+}
+puts "release_eco: [array size critical] nets on paths within 50 ps of failing setup keep their wires"
+read_sdc $::env(ECO_SOURCE)/6_final.sdc
+set_propagated_clock [all_clocks]
+
 remove_fillers
 global_route -start_incremental
 
 foreach inst [$block getInsts] {
   set start_location([$inst getName]) [$inst getLocation]
+}
+foreach net [$block getNets] {
+  set start_net([$net getName]) 1
 }
 
 # =============================================================================
@@ -110,6 +133,13 @@ proc bind_register_bus {port key width {pin QN} {first 0}} {
 bind_register_bus port_group_n ingress.port_group 32
 bind_register_bus port_data_n  ingress.port_data 32
 bind_register_bus port_type_n  ingress.port_type 2
+for {set bit 0} {$bit < 6} {incr bit} {
+  set slot_net [$block findNet "ingress.port_slot\\\[$bit\\\]"]
+  if {$slot_net eq "NULL"} {
+    error "release_eco: no net ingress.port_slot\[$bit\]"
+  }
+  bind_input port_slot $bit $slot_net
+}
 bind_register_bus queue_read_n ingress.queue_read 4
 for {set entry 0} {$entry < 12} {incr entry} {
   bind_input queue_release_n $entry [pin_net [register "ingress.entry\[$entry\].release_flag"] QN]
@@ -125,6 +155,7 @@ bind_input complete_d 0 [pin_net [register table_unit.complete] D]
 bind_register_bus decision_n table_unit.decision 7 QN 1
 bind_register_bus decision_d table_unit.decision 6 D 1
 
+bind_register_bus flit_type_n  ingress.flit_type 2
 bind_register_bus flit_slot_n  ingress.flit_slot 6
 bind_register_bus flit_group_n ingress.flit_group 32
 set tag_macro [$block findInst table_unit.tag_table.macro]
@@ -157,48 +188,22 @@ for {set bit 0} {$bit < 7} {incr bit} {
   bind_output open_groups_d_eco $bit [[register "registers.open_groups\[$bit\]"] findITerm D]
 }
 
-# The key select takes every load of a port_group register except its scan
-# path, which must shift the register itself.
-proc scan_only {iterm} {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    return 1
+# The key select feeds the flit queue's group registers. The hash of
+# port_group and the scan path stay on the port_group register.
+for {set bit 0} {$bit < 32} {incr bit} {
+  for {set entry 0} {$entry < 12} {incr entry} {
+    bind_output port_key $bit [[register "ingress.entry\[$entry\].group\[$bit\]"] findITerm D]
   }
-  set inst [$iterm getInst]
-  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-    return 0
-  }
-  set net [pin_net $inst Y]
-  foreach bterm [$net getBTerms] {
-    if {![string match scan_out* [$bterm getName]]} {
-      return 0
-    }
-  }
-  foreach load [$net getITerms] {
-    if {[$load isInputSignal] && ![scan_only $load]} {
-      return 0
-    }
-  }
-  return 1
 }
 
-set scan_kept 0
-for {set bit 0} {$bit < 32} {incr bit} {
-  set group_net $patch_net(input,port_group_n,$bit)
-  if {[llength [$group_net getBTerms]] > 0} {
-    error "release_eco: [$group_net getName] drives a port"
-  }
-  foreach iterm [$group_net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    if {[scan_only $iterm]} {
-      incr scan_kept
-    } else {
-      bind_output port_key_n $bit $iterm
+# Every load of release 1.1's port_slot takes the selected slot.
+for {set bit 0} {$bit < 6} {incr bit} {
+  foreach iterm [$patch_net(input,port_slot,$bit) getITerms] {
+    if {[$iterm isInputSignal]} {
+      bind_output port_slot_eco $bit $iterm
     }
   }
 }
-puts "release_eco: $scan_kept scan loads stay on the port_group registers"
 
 # =============================================================================
 # Patch cells
@@ -313,30 +318,40 @@ foreach inst $new_insts {
   }
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-  if {![info exists is_new($inst)] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# =============================================================================
+# Repairs
+# =============================================================================
+
+# Slew, capacitance, fanout and setup of the new nets on placement
+# estimates. Release 1.1's cells and nets are untouchable, so only new cells
+# are sized and only new nets buffered.
+proc hold_release_1_1 {flag} {
+  foreach inst [$::block getInsts] {
+    if {[info exists ::start_location([$inst getName])]} {
+      $inst setDoNotTouch $flag
+    }
   }
-}
-detailed_placement
-check_placement -verbose
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  foreach net [$::block getNets] {
+    if {[info exists ::start_net([$net getName])]} {
+      $net setDoNotTouch $flag
+    }
+  }
 }
 
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists start_location($name)] && [$inst getLocation] ne $start_location($name)} {
-    puts "release_eco: [$inst getName] moved"
-    incr moved
-  }
-}
-if {$moved > 0} {
-  error "release_eco: $moved cells of release 1.1 moved"
-}
+hold_release_1_1 1
+estimate_parasitics -placement
+repair_design -verbose
+
+# Setup of the new paths in the functional mode. The compare that selects
+# the data word's slot ends on the issue path, which missed by 37.1 ps in
+# the second trial with the patch's own mapping.
+set ::clock_tree_built 1
+read_sdc $::env(ECO_FUNC_SDC)
+set_propagated_clock [all_clocks]
+repair_timing -setup -setup_margin 25 -max_passes 20 -verbose
+read_sdc $::env(ECO_SOURCE)/6_final.sdc
+set_propagated_clock [all_clocks]
+hold_release_1_1 0
 
 # =============================================================================
 # Scan
@@ -414,6 +429,7 @@ foreach flop $new_flops {
     lappend pairs [list $best_distance $flop $port $best]
   }
 }
+set scan_loads {}
 foreach pair [lsort -integer -index 0 $pairs] {
   lassign $pair distance flop port member
   if {[info exists stitched($flop)] || [info exists chain_taken($port)]} {
@@ -426,8 +442,67 @@ foreach pair [lsort -integer -index 0 $pairs] {
   [$member findITerm SI] disconnect
   [$member findITerm SI] connect [pin_net $flop QN]
   [$flop findITerm SI] connect $scan_net
+  lappend scan_loads [$member findITerm SI] [$flop findITerm SI]
   puts [format "release_eco: %s joins %s ahead of %s, %.1f um away" [$flop getName] $port [$member getName] \
     [ord::dbu_to_microns $distance]]
+}
+
+# A new scan link whose hold slack on placement estimates is under 20 ps
+# takes a buffer. Without one, two links of the first trial missed hold at
+# FF by 3.8 and 2.7 ps in sign-off. The estimates read up to 9 ps above the
+# extracted slack, which on the fifth trial, at a 12 ps threshold, left an
+# unbuffered link at +3.3 ps.
+set link_buffer [$db findMaster BUFx2_ASAP7_75t_R]
+estimate_parasitics -placement
+set link_count 0
+foreach load $scan_loads {
+  set load_inst [$load getInst]
+  set slack [get_property [get_pins "[$load_inst getName]/SI"] slack_min]
+  if {$slack >= 20} {
+    continue
+  }
+  set net [$load getNet]
+  set buffer [odb::dbInst_create $block $link_buffer "release_eco.scan_buffer_$link_count"]
+  set buffered [new_net "release_eco.scan_link_$link_count"]
+  incr link_count
+  $load disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  $load connect $buffered
+  $buffer setLocation {*}[$load_inst getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "release_eco: %s/SI buffered, %.1f ps of hold slack" [$load_inst getName] $slack]
+}
+
+set locked {}
+set new_insts {}
+foreach inst [$block getInsts] {
+  if {[info exists start_location([$inst getName])]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    set is_new($inst) 1
+    lappend new_insts $inst
+  }
+}
+detailed_placement
+check_placement -verbose
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists start_location($name)] && [$inst getLocation] ne $start_location($name)} {
+    puts "release_eco: [$inst getName] moved"
+    incr moved
+  }
+}
+if {$moved > 0} {
+  error "release_eco: $moved cells of release 1.1 moved"
 }
 
 # =============================================================================
@@ -435,9 +510,9 @@ foreach pair [lsort -integer -index 0 $pairs] {
 # =============================================================================
 
 # Nets on new cells and nets that lost a load lose their wires, and so do
-# the nets of cells within 2 um of a new cell, whose access points a new
-# cell can take.
-set reach [ord::microns_to_dbu 2.0]
+# the nets of cells within 1 um of a new cell, whose access points a new
+# cell can take, and nets cut over their own pins (flow/cut_nets.tcl).
+set reach [ord::microns_to_dbu 1.0]
 set reroute $moved_from
 set neighbours {}
 foreach inst [$block getInsts] {
@@ -458,12 +533,21 @@ foreach inst [$block getInsts] {
 foreach inst $neighbours {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[info exists is_new($inst)] || ![info exists critical([$net getName])]} {
       lappend reroute $net
     }
   }
 }
 set reroute [lsort -unique $reroute]
+source [file join [file dirname [info script]] cut_nets.tcl]
+set cut_nets [nets_cut_over_pins $block $reroute]
+foreach net $cut_nets {
+  puts "release_eco: [$net getName] is cut on a gcell line over its own pin"
+}
+set reroute [concat $reroute $cut_nets]
 foreach net $reroute {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -519,13 +603,15 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_final.spef
 read_spef $::env(RESULTS_DIR)/6_final.spef
+read_sdc $::env(ECO_FUNC_SDC)
+set_propagated_clock [all_clocks]
 
 set report [open $::env(REPORTS_DIR)/7_release_eco.rpt w]
 puts $report [format "cells added      %d" [llength $new_insts]]
 puts $report [format "flip-flops added %d" [llength $new_flops]]
 puts $report [format "nets rerouted    %d" [llength $reroute]]
 puts $report [format "wall time        %.1f min" [expr {([clock seconds] - $start_seconds) / 60.0}]]
-puts $report [format "worst setup      %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-puts $report [format "worst hold       %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $report [format "worst setup      %.1f ps, functional mode, flow's extraction" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $report [format "worst hold       %.1f ps, functional mode, flow's extraction" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 close $report
 puts "release_eco: [llength $new_insts] cells added, [llength $reroute] nets rerouted"

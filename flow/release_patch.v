@@ -4,7 +4,8 @@
 
 // Flip-flop outputs arrive as the scan flip-flops' QN, so every *_n input is
 // the register inverted. Inputs ending in _d are release 1.1's next-state
-// nets, which the ECO takes off their D pins and passes through here.
+// nets, which the ECO takes off their D pins and passes through here, and
+// port_slot is release 1.1's hash of port_group.
 // Synthesis recodes the decision register one-hot, with ALLOCATE on bit 4,
 // WRITE on bit 5 and, in release 1.2, RELEASE on bit 7.
 module release_patch (
@@ -12,7 +13,9 @@ module release_patch (
   input  wire [31:0] port_group_n,
   input  wire [31:0] port_data_n,
   input  wire [1:0]  port_type_n,
-  output wire [31:0] port_key_n,
+  input  wire [5:0]  port_slot,
+  output wire [31:0] port_key,
+  output wire [5:0]  port_slot_eco,
   output wire        port_release,
 
   // Flit queue and issue
@@ -35,6 +38,7 @@ module release_patch (
   output wire        complete_d_eco,
 
   // Valid bits
+  input  wire [1:0]  flit_type_n,
   input  wire [5:0]  flit_slot_n,
   input  wire [31:0] flit_group_n,
   input  wire [31:0] tag_group,
@@ -55,11 +59,16 @@ module release_patch (
   wire [31:0] port_group = ~port_group_n;
   wire [31:0] port_data  = ~port_data_n;
   wire [1:0]  port_type  = ~port_type_n;
-  wire [31:0] port_key;
+  wire [5:0]  data_slot;
 
   assign port_release = (port_type == 2'd1) & (port_group == 32'h0000_0011);
   assign port_key     = port_release ? port_data : port_group;
-  assign port_key_n   = ~port_key;
+
+  // The slot of the data word is hashed beside release 1.1's port_slot and
+  // selected after it, so that the compare does not lengthen the issue path.
+  assign data_slot     = port_data[5:0] ^ port_data[11:6] ^ port_data[17:12] ^ port_data[23:18]
+                       ^ port_data[29:24] ^ {4'd0, port_data[31:30]};
+  assign port_slot_eco = port_release ? data_slot : port_slot;
 
   // ---------------------------------------------------------------------------
   // Issued flag
@@ -83,16 +92,17 @@ module release_patch (
   wire [7:1]  decision     = ~decision_n;
   wire        complete     = ~complete_n;
   wire        flit_release = ~flit_release_n;
+  wire [1:0]  flit_type    = ~flit_type_n;
   wire [5:0]  flit_slot    = ~flit_slot_n;
   wire [31:0] flit_group   = ~flit_group_n;
   wire [63:0] valid        = ~valid_n;
 
-  wire releasing = decide_stage & flit_release;
+  wire releasing = decide_stage & flit_release & (flit_type == 2'd1);
   wire hit       = valid[flit_slot] & (tag_group == flit_group);
 
-  // A release is decided ahead of every other code, so release 1.1's codes
-  // are held off in its decide cycle.
-  assign release_decision_d = ~rst & (decide_stage ? flit_release : decision[7]);
+  // A configuration write with the release flag is decided as RELEASE in
+  // place of WRITE, so release 1.1's codes are held off in its decide cycle.
+  assign release_decision_d = ~rst & (decide_stage ? flit_release & (flit_type == 2'd1) : decision[7]);
   assign decision_d_eco     = decision_d & {6{~releasing}};
   assign complete_d_eco     = (releasing & ~rst) ? hit : complete_d;
 
