@@ -361,8 +361,9 @@ covers it.
      - Release 1.2 bench, run ``test=config``: releases of IDs 1, 5, 7 and
        0x10 on an empty slot, on a slot held by another group and open,
        each followed by reads of ``OPEN_GROUPS`` and all eight
-       ``EXPECT_COUNTn``, and a contribution to group 0x11
-     - Passes on RTL
+       ``EXPECT_COUNTn``, and a contribution to group 0x11, on RTL and
+       in sign-off's gate-level runs of the ECO netlist
+     - Passes (RTL, and the netlist of the ECO's trial 5)
    * - E2
      - With an expected count of 2, group G allocates from source 0, a
        release of G discards it, and G's source 1 opens a new instance
@@ -375,5 +376,6 @@ covers it.
      - Group-table model: deadlock-free under the rule, and variant
        ``late_after_release`` fails with this trace. Release 1.2 bench,
        run ``test=config``: the trace in FP32 and FP16, with two flits of
-       another group leaving as kind 1 and ``OPEN_GROUPS`` reading 1
-     - Passes on RTL
+       another group leaving as kind 1 and ``OPEN_GROUPS`` reading 1, on
+       RTL and in sign-off's gate-level runs of the ECO netlist
+     - Passes (RTL, and the netlist of the ECO's trial 5)

@@ -13,7 +13,17 @@ replicator of the same port is placed in the notch of the L, next to the
 egress pins. The ports, link protocols and registers are specified in
 Coloane-RED interface, and the design in Coloane-RED specification.
 
-The hand-off views come from run ``signoff-1.1b``, built from an empty
+Release 1.2 adds the ``RELEASE`` register (section 7) by an ECO on release
+1.1's database, which adds 14 scan flip-flops and about 380 other cells
+and moves none. Its views come from the ECO's database,
+``build/flow/results/asap7/coloane_red/release/6_final.odb``. Until its
+release run is declared, the figures of this datasheet remain those of
+release 1.1 below. On the ECO's trial run the port skew moved by 0.1 ps at
+most, the clock insertion of a register group by 1.2 ps at most and the
+standard-cell power by 0.06 mW at most, and section 8 says how the scan
+chains change.
+
+The hand-off views of release 1.1 come from run ``signoff-1.1b``, built from an empty
 ``build/`` at commit ``1758113``. Its final database after the sign-off
 ECO is ``build/flow/results/asap7/coloane_red/eco/6_final.odb`` (SHA-256
 ``561a3d7c``), and ``make views`` built the views from it into
@@ -760,6 +770,11 @@ lengths come from the project's scan shift simulation on the final database
    * - ``scan_en``
      - 1 in shift, 0 in function mode
 
+Release 1.2's ECO stitches one new flip-flop into each of 14 chains, so
+its chains hold 757 or 758 cells and the polarity at ``scan_out`` changes on
+those 14. The scan shift simulation of its release run gives the figures
+per chain.
+
 All clock gates are open while ``scan_en`` is high. Each scan flip-flop
 (SDFH) drives the chain from its inverting output, so the data is inverted
 on chains of odd length.
@@ -900,6 +915,14 @@ those paths went through OA211x2 cells of the R flavour, which the ECO's
 threshold-voltage step swapped to SL on the extracted database; before it
 ``egress.egr_data[206]`` missed by 3.5 ps (run ``signoff-1.1``). Setup WNS
 is +145.9 ps at TT and +223.4 ps at FF.
+
+Release 1.2's ECO is not metal-only. The block has no spare cells, so its
+new cells take base layers, and the masks below the first metal of release
+1.1 do not survive. A metal-only change of this kind would need spare cells
+placed with release 1.1, inputs tied, beside ingress, the group table and
+the configuration registers: at least 14 scan flip-flops and about 360
+gates of the kinds that the ECO's patch maps to. Its ``[frozen]`` sign-off
+would then also keep ``base_layers``.
 
 The open items below do not stop sign-off. They are weaknesses that the
 block keeps:

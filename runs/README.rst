@@ -29,4 +29,8 @@ Run                       Stage        WNS (ps)   TNS (ps)   Hold (ps)   Overflo
 ``signoff-1.1``           sign-off ECO -3.5       -3.5       +4.0        -          0      11,982       One clean run at 8dfd220; SIGNOFF FAIL on one setup endpoint
 ``eco-vt-trial``          sign-off ECO +8.4       0          +4.0        -          0      11,982       Vt step on signoff-1.1's ECO result; five OA211x2 to SL
 ``signoff-1.1b``          sign-off ECO +8.4       0          +4.0        -          0      11,982       One clean run at 1758113 with the Vt step; SIGNOFF PASS, release 1.1
+``release-eco-trials`` 1  release ECO  -180.6     -383       -3.8        -          0      -            RELEASE patch on signoff-1.1b; equivalence fails on 14 registers
+``release-eco-trials`` 2  release ECO  -37.1      -          +2.9        -          0      -            Slot selected after the hash; flow's extraction, no sign-off
+``release-eco-trials`` 4  release ECO  +4.6       0          +4.0        -          0      -            SIGNOFF FAIL on goals (403 cells added) and record
+``release-eco-trials`` 5  release ECO  +5.6       0          +3.3        -          0      -            Every check but record passes; 387 cells, 3,386 nets rerouted
 ========================= ============ ========== ========== =========== ========== ====== ============ ===================================================
