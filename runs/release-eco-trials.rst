@@ -125,6 +125,9 @@ Hold at FF fell below release 1.1's +4.0 ps only on new scan links, at
 was at least 12 ps). The threshold of 20 ps buffers 19 of the 28 links on
 trial 6's placement.
 
+Trial 5's added cells are drawn in ``runs/img/release-eco-trial5.png``
+(``scripts/unit_image.py --eco-start`` with release 1.1's DEF).
+
 Not run
 -------
 

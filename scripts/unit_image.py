@@ -4,6 +4,7 @@
 # =============================================================================
 
 # Run as: $PYTHON_EXE scripts/unit_image.py build/flow/results/asap7/coloane_red/eco/6_final.def build/pictures
+# An ECO's added cells: --eco-start START.def on the ECO's own DEF
 
 import argparse
 import os
@@ -55,6 +56,7 @@ CLOCK     = re.compile(r"^(clkbuf_|clkload\d|delaybuf_|clone_clk|split_clk)")
 HOLD      = re.compile(r"^hold\d+$")
 REPAIR    = re.compile(r"^(place|rebuffer|clone|wire|input|output|load_slew|split|max_length|scan_out_buffer_)\d*")
 LOGIC     = re.compile(r"^_\d+_$")
+ECO_CELL  = re.compile(r"^release_eco\.")
 UNIT_NAME = re.compile(r"^(lane\[\d+\]|[a-z][a-z0-9_]*)\.")
 
 OUTPUT_PINS = {"Y", "GCLK", "Q", "QN", "CON", "SN"}
@@ -235,6 +237,8 @@ def instance_class(name, master):
         return "physical"
     if CLOCK.match(name):
         return "clock"
+    if ECO_CELL.match(name):
+        return "logic"
     if UNIT_NAME.match(name):
         return "unit"
     if master.startswith("ICG"):
@@ -691,12 +695,50 @@ def density_picture(design, sizes, classes, units, directions, width, source, ti
 # =============================================================================
 
 
+def eco_picture(design, sizes, classes, units, start_names, width, source):
+    """Cells that an ECO added, over the cells of its start database."""
+    picture = Picture(design, width)
+    draw_frame(picture)
+
+    added = [name for name, kind in classes.items() if name not in start_names and kind not in ("physical", "macro")]
+    flops = [name for name in added if design.components[name][0].startswith("SDFH")]
+    kept = picture.layer(FILL_GREY)
+    for name, kind in classes.items():
+        if kind not in ("physical", "macro") and name in start_names:
+            kept.insert(cell_box(design, sizes, name))
+    draw_macros(picture, sizes, classes, units, filled=False)
+
+    # New cells are drawn at least 4 pixels wide, so that each one shows.
+    least = int(4 * picture.pixel)
+    for names, color in ((sorted(set(added) - set(flops)), 0xd62728), (flops, 0x1f77b4)):
+        shapes = picture.layer(color, INK)
+        for name in names:
+            box = cell_box(design, sizes, name)
+            center = box.center()
+            half_width = max(box.width(), least) // 2
+            half_height = max(box.height(), least) // 2
+            shapes.insert(db.Box(center.x - half_width, center.y - half_height,
+                                 center.x + half_width, center.y + half_height))
+    draw_pins(picture)
+    draw_frame(picture, with_notch=False)
+
+    picture.add_legend(f"new cells ({len(added) - len(flops)})", 0xd62728, INK)
+    picture.add_legend(f"new flip-flops ({len(flops)})", 0x1f77b4, INK)
+    picture.add_legend("cells of the start", FILL_GREY)
+    picture.add_legend("SRAM macro", 0xffffff, INK, 1, 2)
+    picture.add_legend("notch (replicator)", NOTCH_GREY, NOTCH_GREY, 9)
+    picture.add_legend("port pin", INK)
+    picture.draw_legend("coloane_red cells added by the ECO, power grid hidden", source)
+    return picture, len(added), len(flops)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", type=Path)
     parser.add_argument("out_folder", type=Path)
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--small-width", type=int, default=800)
+    parser.add_argument("--eco-start", type=Path, help="DEF that an ECO started from: draws eco.png")
     arguments = parser.parse_args()
 
     if not arguments.def_file.is_file():
@@ -726,6 +768,14 @@ def main():
         arguments.out_folder / "clock-tree.png")
     picture, density = density_picture(design, sizes, classes, units, directions, arguments.width, source)
     picture.save(arguments.out_folder / "routing-density.png")
+
+    if arguments.eco_start:
+        if not arguments.eco_start.is_file():
+            sys.exit(f"unit_image: no DEF at {arguments.eco_start}")
+        start_names = set(read_def(arguments.eco_start).components)
+        picture, added, flops = eco_picture(design, sizes, classes, units, start_names, arguments.width, source)
+        picture.save(arguments.out_folder / "eco.png")
+        print(f"unit_image: {added} cells added by the ECO, {flops} of them flip-flops")
 
     values = sorted(value for row in density for value in row if value > 0)
     print(f"unit_image: density median {values[len(values) // 2]:.1%}, "

@@ -158,6 +158,13 @@ by cell:
 - a buffer on each new scan link with less than 20 ps of hold on placement
   estimates.
 
+![Cells added by the ECO, trial 5](runs/img/release-eco-trial5.png)
+
+The picture shows the cells that trial 5 added (red, drawn at least 4
+pixels wide) and its 14 flip-flops (blue) over release 1.1's cells. They
+sit in the south-west quarter, between the ingress strip and the
+group-table macros, where the logic that they join is.
+
 Nets that gained or lost a pin, the nets of cells within 1 um of a new one
 and nets cut over their own pins are routed again, except release 1.1's
 nets on paths within 50 ps of failing setup, which keep their wires unless
@@ -315,6 +322,10 @@ keeps:
   are estimates, and the fakeregfile macros have no layout in the GDS.
 - The bench does not resend kind-1 flits by itself; retries are replayed as
   new flits in the stimulus.
+- The release 1.2 ECO repeats two routing steps of release 1.1's ECO (nets
+  cut over their own pins, in `flow/cut_nets.tcl`, and the notch-edge
+  keep-outs) rather than share them, because `flow/eco.tcl` is part of
+  release 1.1's frozen scripts and a change to it would rerun that ECO.
 
 ## Hand-off views
 
