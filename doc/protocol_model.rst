@@ -123,6 +123,9 @@ The figures below are from the release 1.2 model in the current tree. The state 
 and the verifier times are those that ``make model`` reported with 4 threads. The wall clock of
 each model was measured with ``/usr/bin/time make -C model/protocol run-<model>`` from an empty
 ``build/model``, so it includes translation and compilation. ``make model`` took 18 s in all.
+``make cases`` took 0.5 s. It writes release 1.1's twelve cases into ``tests/cases`` unchanged,
+and release 1.2's config case into ``eco/cases``: 1,916 stimulus records, 912 expected beats,
+1,103 flits and 85 results, where release 1.1's config case has 850, 410, 469 and 30.
 
 +----------------------------+-------------+---------------+----------+------------+
 | Model                      | States      | Rules fired   | Verifier | Wall clock |
