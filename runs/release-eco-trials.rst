@@ -128,6 +128,10 @@ trial 6's placement.
 Trial 5's added cells are drawn in ``runs/img/release-eco-trial5.png``
 (``scripts/unit_image.py --eco-start`` with release 1.1's DEF).
 
+The ECO's wall-time target is the project's own check, ``make
+check-release-eco``, which reads the ECO's report. It was seen to fail on a
+report without the wall-time line and on one that gave 75.0 min.
+
 Not run
 -------
 
