@@ -25,9 +25,12 @@ group by its ID. It is made as an ECO on release 1.1's signed-off database
 (section Release 1.2). Its release run, `signoff-1.2`, is
 `make signoff SIGNOFF_ARGS=--record` from an empty `build/` in a clean clone
 of commit `65b5604`: it builds and signs off release 1.1 again, then runs the
-ECO, its sign-off, the own checks and `make views` on the ECO database. That
-run had not finished when this README was written, so **release 1.2 is not
-declared yet**. The working run that decided the ECO, trial 5 of
+ECO, its sign-off, the own checks and `make views` on the ECO database. Its
+release 1.1 part repeated `signoff-1.1b`: the same router iterations in
+detailed routing and in the ECO, SIGNOFF PASS with 27 checks passed, setup
++8.4 ps at SS, hold +4.0 ps at FF, 60,536 cells, and `runs/signoff.csv`
+unchanged by `--record`. The release 1.2 part was still running when this
+README was written, so **release 1.2 is not declared yet**. The working run that decided the ECO, trial 5 of
 `runs/release-eco-trials.rst` on `signoff-1.1b`'s database, passed every
 check of the release configuration but `record`, which needs the release
 run's row in `runs/signoff.csv`.
