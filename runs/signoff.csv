@@ -14,3 +14,18 @@ coloane_red,setup_slack_ns,0.008372
 coloane_red,synth_cells,58365
 coloane_red,timed_endpoints,64142
 coloane_red,wire_length_um,512358
+coloane_red_release,bench_flit_interval_cycles,4
+coloane_red_release,bench_result_latency_cycles,11
+coloane_red_release,cell_area_um2,9211.95
+coloane_red_release,core_area_um2,28578.7
+coloane_red_release,die_area_um2,30100.6
+coloane_red_release,excepted_endpoints,4
+coloane_red_release,exceptions,5
+coloane_red_release,hold_slack_ns,0.002669
+coloane_red_release,max_delays_ns,11.111
+coloane_red_release,period_ns,1.111
+coloane_red_release,power_mw,97.187
+coloane_red_release,setup_slack_ns,0.006128
+coloane_red_release,synth_cells,58096
+coloane_red_release,timed_endpoints,64212
+coloane_red_release,wire_length_um,518533
