@@ -33,4 +33,5 @@ Run                       Stage        WNS (ps)   TNS (ps)   Hold (ps)   Overflo
 ``release-eco-trials`` 2  release ECO  -37.1      -          +2.9        -          0      -            Slot selected after the hash; flow's extraction, no sign-off
 ``release-eco-trials`` 4  release ECO  +4.6       0          +4.0        -          0      -            SIGNOFF FAIL on goals (403 cells added) and record
 ``release-eco-trials`` 5  release ECO  +5.6       0          +3.3        -          0      -            Every check but record passes; 387 cells, 3,386 nets rerouted
+``signoff-1.2``           release ECO  +6.1       0          +2.7        -          0      -            One clean run at 65b5604; SIGNOFF PASS on both configurations, release 1.2
 ========================= ============ ========== ========== =========== ========== ====== ============ ===================================================

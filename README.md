@@ -20,20 +20,19 @@ south-east arm, and the group-table macros in the south-west corner.
 
 ## Status
 
-Release 1.2 adds one register, `RELEASE` at 0x11, which discards one open
-group by its ID. It is made as an ECO on release 1.1's signed-off database
-(section Release 1.2). Its release run, `signoff-1.2`, is
-`make signoff SIGNOFF_ARGS=--record` from an empty `build/` in a clean clone
-of commit `65b5604`: it builds and signs off release 1.1 again, then runs the
-ECO, its sign-off, the own checks and `make views` on the ECO database. Its
-release 1.1 part repeated `signoff-1.1b`: the same router iterations in
-detailed routing and in the ECO, SIGNOFF PASS with 27 checks passed, setup
-+8.4 ps at SS, hold +4.0 ps at FF, 60,536 cells, and `runs/signoff.csv`
-unchanged by `--record`. The release 1.2 part was still running when this
-README was written, so **release 1.2 is not declared yet**. The working run that decided the ECO, trial 5 of
-`runs/release-eco-trials.rst` on `signoff-1.1b`'s database, passed every
-check of the release configuration but `record`, which needs the release
-run's row in `runs/signoff.csv`.
+Release 1.2 is **signed off** on run `signoff-1.2`. It adds one register,
+`RELEASE` at 0x11, which discards one open group by its ID, made as an ECO
+on release 1.1's signed-off database (section Release 1.2). The run is
+`make signoff SIGNOFF_ARGS=--record` from an empty `build/` in a clean
+clone of commit `65b5604`, 207 minutes on one machine: it built and signed
+off release 1.1 again, line for line as `signoff-1.1b`, then ran the ECO,
+its sign-off, the own checks and `make views` on the ECO database. Both
+configurations give SIGNOFF PASS (27 and 28 checks passed), every own check
+passes on both databases, and `signoff run
+signoff/coloane_red_release.toml --release` at commit `3efc682` gives
+SIGNOFF PASS again (30 passed, with lock, record, frozen and goals)
+(`runs/signoff-1.2.rst`). Setup at SS (+6.1 ps) and hold at FF (+2.7 ps)
+fall below release 1.1's, with the causes in section Release 1.2.
 
 Release 1.1 is **signed off** on run `signoff-1.1b`: SIGNOFF PASS, and
 SIGNOFF PASS again with `signoff run signoff/coloane_red.toml --release`
@@ -161,12 +160,12 @@ by cell:
 - a buffer on each new scan link with less than 20 ps of hold on placement
   estimates.
 
-![Cells added by the ECO, trial 5](runs/img/release-eco-trial5.png)
+![Cells added by the ECO](runs/img/release-eco.png)
 
-The picture shows the cells that trial 5 added (red, drawn at least 4
-pixels wide) and its 14 flip-flops (blue) over release 1.1's cells. They
-sit in the south-west quarter, between the ingress strip and the
-group-table macros, where the logic that they join is.
+The picture shows the cells that the ECO of run `signoff-1.2` added (red,
+drawn at least 4 pixels wide) and its 14 flip-flops (blue) over release
+1.1's cells. They sit in the south-west quarter, between the ingress strip
+and the group-table macros, where the logic that they join is.
 
 Nets that gained or lost a pin, the nets of cells within 1 um of a new one
 and nets cut over their own pins are routed again, except release 1.1's
@@ -182,48 +181,57 @@ same locked limits, names the patched synthesis as `files.synth`, and holds
 the first trial started, from the first patched synthesis (226 cells and 14
 flip-flops more than release 1.1's) and the patch mapped alone (354 cells).
 
-| ECO target | Limit | Trial 5 |
-|---|---|---|
-| Cells added | 400 at most | 387 (357 patch, 14 flip-flops, 4 buffers, 12 scan-link buffers) |
-| Cells removed, resized, moved | none | 0, 0, 0 |
-| Nets rerouted | 5,000 at most | 3,386 |
-| ECO wall time | 60 min at most | 33.9 min |
-| Equivalence with the patched synthesis | proved | SIGNOFF `equiv` PASS |
-| `[frozen]` ports, pins, pin order, outline, placement | unchanged | PASS |
+The table below gives the ECO's targets and the results of run
+`signoff-1.2`, from sign-off and `make check-release-eco`.
 
-The release run uses the scan-link threshold of 20 ps (trial 5 used 12 ps),
-which buffered 19 links on trial 6's placement (394 cells).
+| ECO target | Limit | `signoff-1.2` |
+|---|---|---|
+| Cells added | 400 at most | 394 (357 patch, 14 flip-flops, 4 buffers, 19 scan-link buffers) |
+| Cells removed, resized, moved | none | 0, 0, 0 |
+| Nets rerouted | 5,000 at most | 3,480 |
+| ECO wall time | 60 min at most | 31.5 min |
+| Equivalence with the patched synthesis | proved | `equiv` PASS |
+| `[frozen]` ports, pins, pin order, outline, placement | unchanged | PASS |
 
 ### Release 1.2 against release 1.1
 
-The table below compares trial 5 with release 1.1's run `signoff-1.1b`.
-Timing is sign-off's, with its own extraction. Power is that of the
-standard cells at TT with the locked bench's activity and the flow's SPEF
-(`make check-power`), in mW.
+The table below compares the two configurations of run `signoff-1.2`
+(`runs/signoff-1.2.rst`); release 1.1's figures equal those of
+`signoff-1.1b`. Timing is sign-off's, with its own extraction. Power is
+that of the standard cells at TT with the locked bench's activity and the
+flow's SPEF (`make check-power`), in mW.
 
-| Item | Release 1.1 (`signoff-1.1b`) | Release 1.2 (trial 5) |
+| Item | Release 1.1 | Release 1.2 |
 |---|---|---|
-| Setup WNS func, SS / TT / FF | +8.4 / +145.9 / +223.4 ps | +5.6 / +143.5 / +221.2 ps |
-| Setup WNS shift, SS / TT / FF | +6,378.5 / +6,492.7 / +6,554.4 ps | +6,373.7 / +6,488.9 / +6,551.2 ps |
-| Hold WNS func and shift, SS / TT / FF | +19.7 / +10.4 / +4.0 ps | +18.8 / +10.2 / +3.3 ps |
+| Setup WNS func, SS / TT / FF | +8.4 / +145.9 / +223.4 ps | +6.1 / +143.9 / +221.2 ps |
+| Setup WNS shift, SS / TT / FF | +6,378.5 / +6,492.7 / +6,554.4 ps | +6,372.9 / +6,487.8 / +6,549.7 ps |
+| Hold WNS func and shift, SS / TT / FF | +19.7 / +10.4 / +4.0 ps | +20.3 / +10.4 / +2.7 ps |
 | Port skew func, SS / TT / FF | 22.6 / 19.4 / 17.8 ps | 22.6 / 19.4 / 17.7 ps |
 | Port skew shift, SS / TT / FF | 38.7 / 34.7 / 32.8 ps | 38.6 / 34.6 / 32.7 ps |
-| Standard cells, full load / idle / 25% load | 23.220 / 1.940 / 8.419 | 23.279 / 1.942 / 8.437 |
+| Standard cells, full load / idle / 25% load | 23.220 / 1.940 / 8.419 | 23.280 / 1.942 / 8.437 |
 | Idle / 25% load ratio (limits 15% / 40%) | 8.35% / 36.26% | 8.34% / 36.24% |
-| Placed cells after routing | 60,536 | 60,923 |
+| Placed cells after routing | 60,536 | 60,930 |
 | Flip-flops | 12,110 | 12,124 |
-| Hold buffers: ports / scan / register / macro | 1,416 / 217 / 291 / 92 | 1,416 / 217 / 291 / 92, and 12 scan-link buffers of the ECO |
-| Clock skew at SS (own report) | 61.1 ps | 61.2 ps |
+| Hold buffers: ports / scan / register / macro | 1,416 / 217 / 291 / 92 | 1,416 / 217 / 291 / 92, and 19 scan-link buffers of the ECO |
+| Clock skew at SS / FF (own report) | 61.1 / 49.4 ps | 61.2 / 49.4 ps |
 | IR drop, VDD / VSS (estimate) | 2.42% / 1.64% | 2.42% / 1.64% |
-| ECO stage | - | 33.9 min, one detailed route |
+| Scan chains | 756 (2), 757 (14) | 757 (4), 758 (12) |
 
 Setup at SS and hold at FF fall below release 1.1's, each with a recorded
-cause (`runs/release-eco-trials.rst`). Setup is release 1.1's `egr_ready`
-path into `egress.egr_data[73]`: 0.9 ps of input delay, since the budget
-counts from the register nearest the mean clock arrival and the 14 new
-flip-flops move that mean, and 2.1 ps on the kept net of `place5891`,
-whose neighbours were routed again. Hold is a new scan link at +3.3 ps,
-which the release run's 20 ps threshold buffers.
+cause (`runs/signoff-1.2.rst`, `runs/release-eco-trials.rst`). Setup is
+release 1.1's `egr_ready` path into `egress.egr_data[73]`: its input delay
+counts from the register nearest the mean clock arrival, which the 14 new
+flip-flops move by about 1 ps, and its kept net `place5891` is slower
+beside rerouted neighbours. Hold is a new scan link,
+`ingress.entry[0].release_flag` to `egress.entry[6].beat[133]/SI`, 50.8 um
+long, at +2.7 ps: its placement estimate read over the 20 ps under which
+the ECO buffers a link.
+
+The run's parts took, in minutes: release 1.1's synthesis to placement 9.9,
+clock tree and global routing 9.3, detailed routing 52.1, final database
+3.4, ECO with its Vt step and GDS 60.0, sign-off and own checks 16.3; then
+release 1.2's copy and synthesis 1.3, ECO and GDS 32.0, and sign-off, own
+checks and views 22.8. The whole run took 207 minutes.
 
 ### Not metal-only
 
@@ -287,14 +295,14 @@ so no further attempt was run.
 
 ## Open items
 
-Release 1.2 is not declared until its release run `signoff-1.2` gives
-SIGNOFF PASS on both configurations with every own check passing, and
-`--release` on the ECO's. Its trial on `signoff-1.1b`'s database lowered
-setup at SS from +8.4 to +5.6 ps and hold at FF from +4.0 to +3.3 ps, with
-the causes in section Release 1.2. The synthesis delta that was to estimate
-the ECO's size carries a few hundred cells of ABC's mapping noise (+226
-cells for the first patched RTL, -269 for the final one), so the ECO's
-targets rest on the patch mapped alone.
+Release 1.2 lowered setup at SS from +8.4 to +6.1 ps and hold at FF from
++4.0 to +2.7 ps (section Release 1.2). The hold figure is one new scan link
+whose placement estimate missed its extracted slack by about 18 ps; a hold
+check on the ECO's extracted result, with a buffer and one more
+incremental route where needed, would close it and was not run. The
+synthesis delta that was to estimate the ECO's size carries a few hundred
+cells of ABC's mapping noise (+226 cells for the first patched RTL, -269
+for the final one), so the ECO's targets rest on the patch mapped alone.
 
 None of the items below stops sign-off. Each is a weakness that the block
 keeps:
@@ -346,9 +354,7 @@ keeps:
 
 The integration notes (`doc/integration.rst`) give the pin map, port
 budgets, clock insertion, reset, scan and power figures for the switch top.
-Their figures are still those of release 1.1's run `signoff-1.1b`, with the
-`RELEASE` register and the ECO added; they move to release 1.2's run once
-it is declared.
+Their figures come from release 1.2's run `signoff-1.2`.
 
 ## Release 1.0
 
