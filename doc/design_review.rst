@@ -334,7 +334,8 @@ F4.
 The plan for release 1.2, the ``RELEASE`` register added by ECO to release
 1.1, was reviewed before the change was made, and two findings came back.
 The table below gives them as E1 and E2, each with the test or run that
-covers it.
+covers it. Run ``signoff-1.2`` at commit ``65b5604`` passed both on the
+patched RTL and in sign-off's gate-level runs of its ECO netlist.
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +364,7 @@ covers it.
        each followed by reads of ``OPEN_GROUPS`` and all eight
        ``EXPECT_COUNTn``, and a contribution to group 0x11, on RTL and
        in sign-off's gate-level runs of the ECO netlist
-     - Passes (RTL, and the netlist of the ECO's trial 5)
+     - Passes (RTL, and the ECO netlist of run ``signoff-1.2``)
    * - E2
      - With an expected count of 2, group G allocates from source 0, a
        release of G discards it, and G's source 1 opens a new instance
@@ -378,4 +379,4 @@ covers it.
        run ``test=config``: the trace in FP32 and FP16, with two flits of
        another group leaving as kind 1 and ``OPEN_GROUPS`` reading 1, on
        RTL and in sign-off's gate-level runs of the ECO netlist
-     - Passes (RTL, and the netlist of the ECO's trial 5)
+     - Passes (RTL, and the ECO netlist of run ``signoff-1.2``)
