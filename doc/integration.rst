@@ -14,22 +14,20 @@ egress pins. The ports, link protocols and registers are specified in
 Coloane-RED interface, and the design in Coloane-RED specification.
 
 Release 1.2 adds the ``RELEASE`` register (section 7) by an ECO on release
-1.1's database, which adds 14 scan flip-flops and about 380 other cells
-and moves none. Its views come from the ECO's database,
-``build/flow/results/asap7/coloane_red/release/6_final.odb``. Until its
-release run is declared, the figures of this datasheet remain those of
-release 1.1 below. On the ECO's trial run the port skew moved by 0.1 ps at
-most, the clock insertion of a register group by 1.2 ps at most and the
-standard-cell power by 0.06 mW at most, and section 8 says how the scan
-chains change.
+1.1's signed-off database. The ECO added 14 scan flip-flops and 380 other
+cells (357 patch cells, 4 repair buffers and 19 buffers on new scan links),
+and no cell of release 1.1 was removed, resized or moved. The figures of
+this datasheet come from release 1.2's release run ``signoff-1.2``.
 
-The hand-off views of release 1.1 come from run ``signoff-1.1b``, built from an empty
-``build/`` at commit ``1758113``. Its final database after the sign-off
-ECO is ``build/flow/results/asap7/coloane_red/eco/6_final.odb`` (SHA-256
-``561a3d7c``), and ``make views`` built the views from it into
+Run ``signoff-1.2`` was built from an empty ``build/`` at commit
+``65b5604``. It builds and signs off release 1.1's database again, then
+runs the ECO on it. The ECO's final database is
+``build/flow/results/asap7/coloane_red/release/6_final.odb`` (SHA-256
+``cb5f9c86``), and ``make views`` built the views from it into
 ``build/views/``. Sign-off gives SIGNOFF PASS on this database, and on it
-again with ``--release`` and the locked limits compared (section 10). Unless a table names another run, the figures
-of this datasheet come from that database and those views.
+again with ``--release`` and the locked limits compared (section 10).
+Unless a table names another run, the figures of this datasheet come from
+that database and those views.
 
 2 Hand-off views
 ================
@@ -37,11 +35,12 @@ of this datasheet come from that database and those views.
 ``make views`` builds the views below from the final database and reads
 each one back with the tool that consumes it. A view that cannot be built
 or read stops the target with a non-zero status. The target takes about
-5 minutes when every view is built anew (278 s on the database above), one
+6 minutes when every view is built anew (340 s on the database above), one
 tool session at a time on four threads. ``VIEWS_DB``, ``VIEWS_GDS`` and
-``VIEWS_OUT`` select the database, its GDS and the output folder, and
-default to the ``eco`` results folder, so a new database there is taken as
-it is.
+``VIEWS_OUT`` select the database, its GDS and the output folder. The
+database and GDS default to the ``release`` results folder, so a new
+database there is taken as it is, and ``VIEWS_RESULTS`` set to the ``eco``
+results folder gives release 1.1's views.
 
 The table below lists the views with what the read-back found on the
 database above.
@@ -72,7 +71,7 @@ database above.
        323 setup, 322 hold and 325 clock-to-output arcs, clock tree paths
    * - Netlist
      - ``coloane_red.v``, ``coloane_red_physical.v``
-     - Verilog without (60,546 instances) and with (140,874 instances)
+     - Verilog without (60,940 instances) and with (141,137 instances)
        the fillers, decaps and taps
      - OpenSTA for the first, OpenROAD with the kit's LEF for the second,
        instances and ports against the database
@@ -98,9 +97,11 @@ are one extraction under three names, and RC does not change with the
 corner. Only the cell libraries differ between corners. The technology LEF
 gives the cut layers no resistance, so the extraction takes the kit's
 per-cut figures instead: 17.2 ohm for V1 to V3, 11.8 ohm for V4 and V5,
-8.2 ohm for V6 and V7, and 6.3 ohm for V8. The 44 drivers whose nets
-nothing reads carry no parasitics. All of them are unused read-data outputs
-of the two group-table macros (``table_unit``).
+8.2 ohm for V6 and V7, and 6.3 ohm for V8. The 72 drivers whose nets
+nothing reads carry no parasitics. Of these, 44 are unused read-data
+outputs of the two group-table macros (``table_unit``), and 28 are
+inverters on ``ingress.port_group`` whose loads release 1.2's ECO moved to
+its own nets.
 
 The project's constraints source a helper that sets every port delay from
 the register nearest the mean clock arrival. The hand-off SDC is those
@@ -109,10 +110,10 @@ three corners, and written again. No ``source`` and no helper command is
 left, and the target fails if one is. Every port delay names the clock pin
 of ``rounding.out_row[118]$_DFF_P_`` as its reference pin, the register
 nearest the mean at SS, TT and FF at once. Sign-off picks one register for
-each corner, so the hand-off SDC gives a setup WNS of +8.0 ps at SS against
-+8.4 ps in sign-off (run ``signoff-1.1b``). Hold WNS at FF is +4.0 ps in
-both. The file states its units (ps, fF), and its driving cells and loads
-are the block's assumptions about the top.
+each corner, so its figures can differ slightly from the hand-off SDC's. On
+this database both give a setup WNS of +6.1 ps at SS and a hold WNS of
++2.7 ps at FF. The file states its units (ps, fF), and its driving cells
+and loads are the block's assumptions about the top.
 
 The kit's clock gates make the fall arc from CLK to GCLK conditional on
 ``(ENA) + (!ENA * SE)``. With the library files as shipped, OpenSTA passes
@@ -432,7 +433,7 @@ tree is built of BUFx12f buffers alone and carries no dummy loads. The table
 below gives the clock arrival at the registers from the edge at ``clk``,
 each arrival midway between the early and the late path. SS and FF come
 from the project's clock report on the final database with its SPEF, in the
-own checks of run ``signoff-1.1b``. The mean at TT comes from the hand-off
+own checks of run ``signoff-1.2``. The mean at TT comes from the hand-off
 SDC session of ``make views`` on the same database, and the distance of the
 farthest port register from the mean from sign-off's clock check of that
 run.
@@ -445,53 +446,53 @@ run.
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - All 12,110, mean
-     - 363.4
-     - 265.1
-     - 211.6
-   * - All 12,110, lowest to highest
-     - 341.0 to 402.1
+   * - All 12,124, mean
+     - 363.5
+     - 265.2
+     - 211.7
+   * - All 12,124, lowest to highest
+     - 340.9 to 402.1
      - not measured
      - 195.0 to 244.4
    * - Ingress port registers (304), mean and spread
-     - 353.9, 17.4
+     - 354.5, 16.5
      - not measured
-     - 217.2, 17.6
+     - 217.7, 17.0
    * - Egress port registers (306), mean and spread
-     - 376.3, 21.5
+     - 376.5, 21.5
      - not measured
-     - 220.8, 17.8
+     - 220.9, 17.8
    * - Credit and link-up registers (2), mean and spread
-     - 346.7, 7.0
+     - 347.9, 6.8
      - not measured
-     - 205.4, 13.3
+     - 206.4, 12.7
    * - All port registers, lowest to highest
-     - 343.2 to 386.0
+     - 344.5 to 386.1
      - not measured
-     - 198.8 to 229.4
+     - 200.1 to 229.4
    * - Port registers, farthest from the mean (sign-off)
      - 22.6
      - 19.4
-     - 17.8
+     - 17.7
    * - SRAM macro clock pins (20), mean
-     - 313.4
+     - 313.5
      - not measured
      - 179.9
 
 In shift every register counts as a port register, since ``scan_en``
-reaches its SE pin, and the farthest lies 38.7 ps from the mean at SS in
+reaches its SE pin, and the farthest lies 38.6 ps from the mean at SS in
 sign-off. The top balances its clock tree against the mean of all
 registers, since every budget counts from it. The Liberty models carry the insertion delay
 as clock tree paths without derates, over both edges and all clock pins,
-from 226.1 to 390.3 ps at SS, 170.3 to 299.7 ps at TT and 137.5 to 249.2 ps
+from 226.1 to 390.3 ps at SS, 170.4 to 299.8 ps at TT and 137.5 to 249.2 ps
 at FF.
 
 5.3 Hold at the ports
 ---------------------
 
 By the budgets above, an input may change no earlier than the block's mean
-clock arrival after the edge at ``clk`` (363.4 ps at SS, 265.1 ps at TT,
-211.6 ps at FF), and the block's 8 ps hold uncertainty comes on top. Each
+clock arrival after the edge at ``clk`` (363.5 ps at SS, 265.2 ps at TT,
+211.7 ps at FF), and the block's 8 ps hold uncertainty comes on top. Each
 output likewise holds its value until at least that time, which sign-off
 checks against the ``-min 0`` budget at every corner. The top must meet
 these figures at the pins, net of its own clock skew to the block.
@@ -499,7 +500,7 @@ these figures at the pins, net of its own clock skew to the block.
 The Liberty models give what the registers need in fact. The table below
 gives the setup and hold of each input group against the edge at ``clk``,
 the worst over its bits and both edges, from the models of ``make views``.
-Every hold lies below the mean arrival of its corner, by 52.0 ps at the
+Every hold lies below the mean arrival of its corner, by 52.9 ps at the
 least (``scan_in`` at FF), so an input that keeps to the budget meets it.
 
 .. list-table::
@@ -514,81 +515,81 @@ least (``scan_in`` at FF), so an input that keeps to the budget meets it.
      - Setup FF
      - Hold FF
    * - ``ing_valid``
-     - -130.8
-     - 186.0
-     - -116.4
-     - 153.8
-     - -107.0
-     - 137.1
+     - -133.2
+     - 188.2
+     - -118.1
+     - 155.6
+     - -108.4
+     - 138.5
    * - ``ing_first``
-     - -147.7
-     - 189.4
-     - -126.9
-     - 155.3
-     - -113.9
-     - 139.5
+     - -145.1
+     - 188.2
+     - -125.7
+     - 154.2
+     - -113.3
+     - 139.0
    * - ``ing_type``
-     - -161.7
-     - 204.3
-     - -137.2
-     - 167.0
-     - -121.2
-     - 147.8
-   * - ``ing_format``
-     - -158.0
-     - 207.0
-     - -134.1
-     - 168.9
-     - -118.6
-     - 149.0
-   * - ``ing_count``
-     - -122.1
-     - 197.9
-     - -112.0
-     - 162.5
-     - -103.6
-     - 145.4
-   * - ``ing_source``
-     - -120.0
-     - 183.0
-     - -111.1
-     - 154.8
-     - -103.6
-     - 140.1
-   * - ``ing_group``
-     - -129.5
-     - 203.1
-     - -118.5
-     - 166.7
-     - -108.5
-     - 147.0
-   * - ``ing_data``
-     - -89.1
-     - 202.5
-     - -92.4
-     - 170.4
-     - -91.3
-     - 152.8
-   * - ``egr_ready``
-     - 159.3
-     - 213.9
-     - 127.1
-     - 170.3
-     - 108.4
-     - 145.4
-   * - ``scan_in``
-     - -133.9
-     - 271.3
-     - -121.2
-     - 197.7
-     - -110.2
-     - 159.6
-   * - ``rst_n``
-     - -249.0
-     - none
-     - -195.7
-     - none
      - -164.5
+     - 206.2
+     - -139.5
+     - 168.7
+     - -123.0
+     - 149.4
+   * - ``ing_format``
+     - -158.7
+     - 206.8
+     - -134.7
+     - 169.1
+     - -119.2
+     - 149.4
+   * - ``ing_count``
+     - -123.9
+     - 199.1
+     - -113.6
+     - 163.5
+     - -104.8
+     - 146.3
+   * - ``ing_source``
+     - -124.2
+     - 184.3
+     - -114.2
+     - 155.8
+     - -105.9
+     - 140.9
+   * - ``ing_group``
+     - -131.3
+     - 205.0
+     - -120.0
+     - 168.5
+     - -109.8
+     - 148.5
+   * - ``ing_data``
+     - -90.1
+     - 202.8
+     - -93.3
+     - 170.7
+     - -92.1
+     - 153.1
+   * - ``egr_ready``
+     - 161.2
+     - 214.0
+     - 129.0
+     - 170.5
+     - 110.3
+     - 145.5
+   * - ``scan_in``
+     - -134.0
+     - 270.1
+     - -121.3
+     - 196.7
+     - -110.5
+     - 158.8
+   * - ``rst_n``
+     - -250.1
+     - none
+     - -196.5
+     - none
+     - -165.3
      - none
 
 Figures are in ps. The models hold only the late clock-to-output, so a hold
@@ -605,38 +606,38 @@ each output group with 5 fF, the worst over its bits, for the top's setup.
      - TT (ps)
      - FF (ps)
    * - ``ing_credit``
-     - 567.0
-     - 410.9
-     - 325.3
+     - 568.0
+     - 412.1
+     - 326.6
    * - ``ing_link_up``
-     - 754.8
-     - 540.6
-     - 415.3
+     - 752.4
+     - 539.4
+     - 414.8
    * - ``egr_valid``
-     - 576.0
-     - 415.0
-     - 324.6
+     - 576.2
+     - 415.1
+     - 324.7
    * - ``egr_first``, ``egr_last``
-     - 647.9
-     - 458.3
-     - 349.6
+     - 648.1
+     - 458.5
+     - 349.7
    * - ``egr_kind``, ``egr_format``, ``egr_count``, ``egr_source``,
        ``egr_group``
-     - 551.2
-     - 398.8
+     - 551.5
+     - 398.9
      - 314.4
    * - ``egr_data``
-     - 601.1
-     - 427.7
+     - 601.2
+     - 427.8
      - 332.3
    * - ``egr_link_up``
-     - 695.1
-     - 493.9
-     - 376.2
+     - 692.7
+     - 492.7
+     - 375.7
    * - ``scan_out``
-     - 718.3
-     - 526.7
-     - 417.9
+     - 717.1
+     - 525.7
+     - 417.0
 
 5.4 Model against the netlist
 -----------------------------
@@ -654,16 +655,16 @@ at ``clk`` in both. The table below gives the result.
      - Setup slack (ps)
      - Endpoint
    * - Liberty model
-     - 416.706
+     - 414.828
      - ``egr_ready`` of the block
    * - Netlist with SPEF
-     - 416.706
+     - 414.828
      - ``egress.egr_data[73]$_DFFE_PP_/D``
    * - Difference
      - 0.000
      -
    * - Netlist with the hand-off SDC
-     - 8.007
+     - 6.081
      - ``egress.egr_data[73]$_DFFE_PP_/D``
 
 Under the hand-off SDC the input delay counts from the reference register,
@@ -745,7 +746,7 @@ section 4.3). Release 1.1 ignores the write.
 Scan is full, with 16 chains whose ports sit on the south edge. The table
 below gives the figures for the switch top's scan controller. The chain
 lengths come from the project's scan shift simulation on the final database
-(run ``signoff-1.1b``).
+(run ``signoff-1.2``).
 
 .. list-table::
    :header-rows: 1
@@ -754,36 +755,34 @@ lengths come from the project's scan shift simulation on the final database
    * - Item
      - Figure
    * - Scan flip-flops
-     - 12,110, all in chains
+     - 12,124, all in chains
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - One pair for each chain
    * - Chain length
-     - 756 cells on chains 0 and 8, 757 on the other 14
+     - 757 cells on chains 0, 8, 14 and 15, 758 on the other 12
    * - Data at ``scan_out``
-     - As shifted in on chains 0 and 8, inverted on the other 14
+     - Inverted on chains 0, 8, 14 and 15, as shifted in on the other 12
    * - Shift clock
      - 100 MHz on ``clk`` (10000 ps)
    * - Full load
-     - 757 cycles, 7.57 us
+     - 758 cycles, 7.58 us
    * - Port budgets in shift
      - 3000 ps in and out, from the mean clock arrival
    * - ``scan_en``
      - 1 in shift, 0 in function mode
 
-Release 1.2's ECO stitches one new flip-flop into each of 14 chains, so
-its chains hold 757 or 758 cells and the polarity at ``scan_out`` changes on
-those 14. The scan shift simulation of its release run gives the figures
-per chain.
+Release 1.2's ECO added one scan flip-flop to each of 14 chains, all but
+chains 14 and 15.
 
 All clock gates are open while ``scan_en`` is high. Each scan flip-flop
 (SDFH) drives the chain from its inverting output, so the data is inverted
 on chains of odd length.
 
 The shift mode times ``scan_en`` as an input with the shift budgets, to all
-12,248 SE pins (12,110 scan flip-flops and 138 clock gates). In sign-off its
-worst setup slack is +6378.5 ps at SS, to ``rounding.row_gate.icg/SE``, and
+12,262 SE pins (12,124 scan flip-flops and 138 clock gates). In sign-off its
+worst setup slack is +6372.9 ps at SS, to ``rounding.row_gate.icg/SE``, and
 every hold check of the shift mode passes. On the hand-off views its worst
-hold slack is +27.3 ps at SS and +12.5 ps at FF. ``scan_en`` may therefore
+hold slack is +26.7 ps at SS and +12.4 ps at FF. ``scan_en`` may therefore
 change while ``clk`` runs at the shift clock, within the 3000 ps budgets.
 The function mode holds ``scan_en`` at 0, so no change of ``scan_en`` is
 timed against the 1111 ps clock, and a capture at speed is outside what was
@@ -832,9 +831,9 @@ analysis must be run again with feed points under the real pads.
 -----------
 
 The static IR drop is held within 3% per rail at TT (0.7 V), with the
-workload's power of 97.1 mW, of which 75.0 mW is the macro estimate. The
+workload's power of 97.2 mW, of which 75.0 mW is the macro estimate. The
 table below gives sign-off's figures on the final database (run
-``signoff-1.1b``).
+``signoff-1.2``).
 
 .. list-table::
    :header-rows: 1
@@ -863,7 +862,7 @@ budget. Coloane-RED specification, section 9, estimates the macros at
 
 The power figures are given at TT from the routed design with the
 testbench's activity, by the project's power check on the final database
-with its SPEF (run ``signoff-1.1b``). Idle is ``test=idle``, partial load
+with its SPEF (run ``signoff-1.2``). Idle is ``test=idle``, partial load
 is ``test=load25`` (25% offered load with mixed formats) and full load is
 ``test=workload``. The limits apply to standard-cell power. The table below gives the figures.
 
@@ -877,21 +876,21 @@ is ``test=load25`` (25% offered load with mixed formats) and full load is
      - Standard cells against full load
      - Limit
    * - Idle
-     - 1.940 mW
+     - 1.942 mW
      - 1.289 mW
-     - 3.229 mW
-     - 8.35%
+     - 3.231 mW
+     - 8.34%
      - 15% at most
    * - 25%, mixed formats
-     - 8.420 mW
+     - 8.437 mW
      - 18.214 mW
-     - 26.634 mW
-     - 36.26%
+     - 26.651 mW
+     - 36.24%
      - 40% at most
    * - Full
-     - 23.221 mW
+     - 23.280 mW
      - 49.753 mW
-     - 72.974 mW
+     - 73.033 mW
      - 100%
      -
 
@@ -908,13 +907,17 @@ The figures below rest on estimates and must be read as such:
 - IR drop. It rests on the macro power and on the assumed bump origin of
   section 9.1.
 
-Sign-off of run ``signoff-1.1b`` passes every check. The tightest setup
-path of the function mode at SS, +8.4 ps, runs from ``egr_ready`` into the
-egress output registers (``egress.egr_data[73]$_DFFE_PP_/D``). Five of
+Sign-off of run ``signoff-1.2`` passes every check. The tightest setup
+path of the function mode at SS, +6.1 ps, runs from ``egr_ready`` into the
+egress output registers (``egress.egr_data[73]$_DFFE_PP_/D``), as in
+release 1.1, where it read +8.4 ps. Its input delay counts from the
+register nearest the mean clock arrival, which the 14 new flip-flops move by
+about 1 ps, and its kept net ``place5891`` is slower beside the nets that
+the ECO rerouted (run record of the release 1.2 ECO trials). Five of
 those paths went through OA211x2 cells of the R flavour, which the ECO's
 threshold-voltage step swapped to SL on the extracted database; before it
 ``egress.egr_data[206]`` missed by 3.5 ps (run ``signoff-1.1``). Setup WNS
-is +145.9 ps at TT and +223.4 ps at FF.
+is +143.9 ps at TT and +221.2 ps at FF.
 
 Release 1.2's ECO is not metal-only. The block has no spare cells, so its
 new cells take base layers, and the masks below the first metal of release
@@ -927,18 +930,24 @@ would then also keep ``base_layers``.
 The open items below do not stop sign-off. They are weaknesses that the
 block keeps:
 
-- Hold margin. Hold WNS at FF is +4.0 ps in sign-off. After global routing
-  the flow repairs hold to a 6 ps margin, and on this run it reached
-  +6.0 ps. The extracted routed database read -0.7 ps, so extraction took
-  6.7 ps from this block, more than that margin. The ECO repairs hold on the
-  extracted database to a 4 ps margin and reached +3.2 ps in its own
-  timing, and sign-off reads +4.0 ps. No margin beyond that figure is held
+- Hold margin. Hold WNS at FF is +2.7 ps in sign-off, on a scan link that
+  release 1.2's ECO added from ``ingress.entry[0].release_flag`` to
+  ``egress.entry[6].beat[133]$_DFF_P_/SI``, 50.8 um apart. The ECO buffers
+  a new link whose hold reads less than 20 ps on placement estimates, and
+  this one read more, so it has no buffer (run record of the release 1.2
+  ECO trials). On release 1.1's part of the run, the flow repairs hold to
+  a 6 ps margin after global routing and reached +6.0 ps. The extracted
+  routed database read -0.7 ps, so extraction took 6.7 ps from this block,
+  more than that margin. Release 1.1's ECO repairs hold on the extracted
+  database to a 4 ps margin and reached +3.2 ps in its own timing, and
+  sign-off read +4.0 ps on release 1.1. No margin beyond +2.7 ps is held
   for the top.
 - Port hold buffers. The ports hold 1,416 of the 2,016 hold buffers (the
   others are 217 on scan inputs, 291 between registers and 92 at macro
-  inputs). All of them are BUFx2 cells. The input budgets count from the
-  register nearest the mean clock arrival, and the balanced tree puts the
-  ungated port registers at that mean.
+  inputs). Release 1.2's ECO added 19 more on new scan links. All of them
+  are BUFx2 cells. The input budgets count from the register nearest the
+  mean clock arrival, and the balanced tree puts the ungated port registers
+  at that mean.
 - Macro layout. The fakeregfile macros have no layout in the GDS (section 2).
 - DRC coverage. Sign-off's DRC deck runs on 62 of the die's 308 windows.
 - Verification. Four mutant survivors (gate enables and an idle-lane write
