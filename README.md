@@ -333,6 +333,10 @@ keeps:
   are estimates, and the fakeregfile macros have no layout in the GDS.
 - The bench does not resend kind-1 flits by itself; retries are replayed as
   new flits in the stimulus.
+- The release 1.2 ECO moves the D pins of the flit queue's group registers
+  to its key select, which leaves 28 inverters of release 1.1 that fed them
+  with no load. They stay, because the ECO removes no cell; they still
+  switch with `ing_group` and count in the power figures.
 - The release 1.2 ECO repeats two routing steps of release 1.1's ECO (nets
   cut over their own pins, in `flow/cut_nets.tcl`, and the notch-edge
   keep-outs) rather than share them, because `flow/eco.tcl` is part of
