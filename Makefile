@@ -56,8 +56,8 @@ endef
 SYNTH_INPUTS     = $(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc flow/flow.sdc flow/config.mk
 FLOORPLAN_INPUTS = $(KEYS)/synth.key $(RESULTS)/1_2_yosys.v flow/config.mk flow/outline.tcl \
                    flow/floorplan.tcl flow/macro_place.tcl flow/pdn.tcl flow/scan_swap.tcl
-GP_INPUTS        = $(KEYS)/floorplan.key flow/config.mk flow/global_place_post.tcl flow/scan_stitch.tcl \
-                   flow/scan_chains.tcl
+GP_INPUTS        = $(KEYS)/floorplan.key flow/config.mk flow/global_place_post.tcl \
+                   flow/scan_stitch.tcl flow/scan_chains.tcl
 PLACE_INPUTS     = $(KEYS)/gp.key flow/config.mk flow/detail_place_post.tcl
 CTS_INPUTS       = $(KEYS)/place.key flow/backend.mk flow/set_rc.tcl flow/cts_pre.tcl flow/cts_post.tcl \
                    flow/scan_chains.tcl flow/clock_balance.tcl
@@ -206,9 +206,8 @@ bench:
 # Sign-off
 # =============================================================================
 
-# Release 1.1's full run from its ECO database and its own checks, then
-# release 1.2's ECO on that database with its sign-off, own checks and views
-# (eco/release.mk). Every part runs; the target fails if any of them failed.
+# The full run to the ECO database, its sign-off, the own checks and the
+# hand-off views. Every part runs; the target fails if any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
 # figures.
 SIGNOFF_OUT  := build/signoff/coloane_red
@@ -220,7 +219,7 @@ signoff: eco
 	@status=0; \
 	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECKS_RESULTS=$(ECO_RESULTS) || status=1; \
-	$(MAKE) --no-print-directory release-signoff || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 # =============================================================================
@@ -237,5 +236,3 @@ FORCE:
 
 -include ci.mk
 
-# Release 1.2, an ECO on release 1.1
-include eco/release.mk

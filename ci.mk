@@ -2,7 +2,7 @@
 # ci.mk : continuous integration targets
 # =============================================================================
 
-CI_STEPS = ci-cases ci-function ci-release ci-flow
+CI_STEPS = ci-cases ci-function ci-flow
 
 .PHONY: ci $(CI_STEPS)
 
@@ -19,15 +19,11 @@ ci:
 # Committed stimulus and expected streams are what the generator writes
 ci-cases:
 	python3 model/reference/gen_cases.py
-	git diff --exit-code --stat -- tests/cases eco/cases
+	git diff --exit-code --stat -- tests/cases
 
 # Lock, design, bench, coverage and mutants
 ci-function:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-
-# The same on release 1.2's patched copy
-ci-release: release-src
-	signoff run $(R12_SIGNOFF) --only design,bench,coverage,mutants --out build/signoff/ci-release
 
 # Synthesis through global placement, with the early sign-off and floorplan checks
 ci-flow:

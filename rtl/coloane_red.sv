@@ -78,6 +78,7 @@ module coloane_red
   logic [1:0]   flit_format;
   logic [5:0]   flit_count;
   logic [1:0]   flit_type;
+  logic         flit_release;
   logic [5:0]   flit_slot;
   logic         flit_eligible;
   logic         flit_short;
@@ -123,6 +124,7 @@ module coloane_red
     .flit_format   (flit_format),
     .flit_count    (flit_count),
     .flit_type     (flit_type),
+    .flit_release  (flit_release),
     .flit_slot     (flit_slot),
     .flit_eligible (flit_eligible),
     .flit_short    (flit_short),
@@ -161,6 +163,7 @@ module coloane_red
     .flit_format   (flit_format),
     .flit_count    (flit_count),
     .flit_type     (flit_type),
+    .flit_release  (flit_release),
     .flit_slot     (flit_slot),
     .flit_eligible (flit_eligible),
     .expect_count  (expect_count),

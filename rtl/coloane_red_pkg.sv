@@ -47,6 +47,7 @@ package coloane_red_pkg;
   localparam logic [2:0] DECIDE_REJECT    = 3'd4;
   localparam logic [2:0] DECIDE_WRITE     = 3'd5;
   localparam logic [2:0] DECIDE_READ      = 3'd6;
+  localparam logic [2:0] DECIDE_RELEASE   = 3'd7;
 
   // ---------------------------------------------------------------------------
   // Lane sum select
@@ -65,6 +66,7 @@ package coloane_red_pkg;
 
   localparam logic [31:0] ADDRESS_EXPECT_COUNT = 32'h0000_0000;
   localparam logic [31:0] ADDRESS_FLUSH        = 32'h0000_0010;
+  localparam logic [31:0] ADDRESS_RELEASE      = 32'h0000_0011;
   localparam logic [31:0] ADDRESS_RESULT_COUNT = 32'h0000_0020;
   localparam logic [31:0] ADDRESS_RETRY_COUNT  = 32'h0000_0021;
   localparam logic [31:0] ADDRESS_REJECT_COUNT = 32'h0000_0022;

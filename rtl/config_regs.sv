@@ -77,7 +77,7 @@ module config_regs
                       & (write_data[31:6] == 26'd0) & (write_data[5:0] != 6'd0) & (write_data[5:0] <= 6'd32);
   assign flush        = write_strobe & (flit_group == ADDRESS_FLUSH);
   assign opened       = decided & (decision == DECIDE_ALLOCATE) & ~complete;
-  assign closed       = decided & (decision == DECIDE_ADD) & complete;
+  assign closed       = decided & ((decision == DECIDE_ADD) | (decision == DECIDE_RELEASE)) & complete;
 
   always_ff @(posedge register_clock) begin
     if (rst) begin

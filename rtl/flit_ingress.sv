@@ -44,6 +44,7 @@ module flit_ingress
   output logic [1:0]   flit_format,
   output logic [5:0]   flit_count,
   output logic [1:0]   flit_type,
+  output logic         flit_release,
   output logic [5:0]   flit_slot,
   output logic         flit_eligible,
   output logic         flit_short,
@@ -99,13 +100,20 @@ module flit_ingress
   logic [2:0] port_need;
   logic       port_eligible;
   logic [5:0] port_slot;
+  logic        port_release;
+  logic [31:0] port_key;
+
+  // A release takes its slot and group from the data word, so that the
+  // table is read and compared for the group that it names.
+  assign port_release  = (port_type == TYPE_WRITE) & (port_group == ADDRESS_RELEASE);
+  assign port_key      = port_release ? port_data[31:0] : port_group;
 
   assign port_config   = (port_type == TYPE_WRITE) | (port_type == TYPE_READ);
   assign port_short    = ~port_config & ((port_format == FORMAT_FP16) | (port_format == FORMAT_BF16));
   assign port_need     = port_config ? 3'd1 : (port_short ? 3'd2 : 3'd4);
   assign port_eligible = (port_type == TYPE_CONTRIBUTE) & (port_format != FORMAT_RESERVED)
                        & (port_count != 6'd0) & (port_count <= 6'd32);
-  assign port_slot     = group_slot(port_group);
+  assign port_slot     = group_slot(port_key);
 
   // ---------------------------------------------------------------------------
   // Flit framing
@@ -164,6 +172,7 @@ module flit_ingress
   logic [1:0]  queue_format   [QUEUE_FLITS];
   logic [5:0]  queue_elements [QUEUE_FLITS];
   logic [1:0]  queue_type     [QUEUE_FLITS];
+  logic        queue_release  [QUEUE_FLITS];
   logic [5:0]  queue_slot     [QUEUE_FLITS];
   logic        queue_eligible [QUEUE_FLITS];
   logic        queue_short    [QUEUE_FLITS];
@@ -182,6 +191,7 @@ module flit_ingress
     logic [1:0]  format;
     logic [5:0]  count;
     logic [1:0]  kind;
+    logic        release_flag;
     logic [5:0]  hash;
     logic        eligible;
     logic        short;
@@ -194,11 +204,12 @@ module flit_ingress
     );
 
     always_ff @(posedge header_clock) begin
-      group    <= port_group;
+      group    <= port_key;
       source   <= port_source;
       format   <= port_format;
       count    <= port_count;
       kind     <= port_type;
+      release_flag <= port_release;
       hash     <= port_slot;
       eligible <= port_eligible;
       short    <= port_short;
@@ -209,6 +220,7 @@ module flit_ingress
     assign queue_format[e]   = format;
     assign queue_elements[e] = count;
     assign queue_type[e]     = kind;
+    assign queue_release[e]  = release_flag;
     assign queue_slot[e]     = hash;
     assign queue_eligible[e] = eligible;
     assign queue_short[e]    = short;
@@ -435,6 +447,7 @@ module flit_ingress
       flit_format     <= queue_format[queue_read];
       flit_count      <= queue_elements[queue_read];
       flit_type       <= head_type;
+      flit_release    <= queue_release[queue_read];
       flit_slot       <= issue_slot;
       flit_eligible   <= issue_lanes;
       flit_short      <= queue_short[queue_read];

@@ -20,6 +20,7 @@ module group_table
   input  logic [1:0]  flit_format,
   input  logic [5:0]  flit_count,
   input  logic [1:0]  flit_type,
+  input  logic        flit_release,
   input  logic [5:0]  flit_slot,
   input  logic        flit_eligible,
   input  logic [5:0]  expect_count,
@@ -130,6 +131,8 @@ module group_table
       entry_valid[flit_slot] <= 1'b1;
     end else if ((decision == DECIDE_ADD) & complete) begin
       entry_valid[flit_slot] <= 1'b0;
+    end else if ((decision == DECIDE_RELEASE) & complete) begin
+      entry_valid[flit_slot] <= 1'b0;
     end
   end
 
@@ -145,7 +148,8 @@ module group_table
     if (!decide_stage) begin
       decision_now = DECIDE_NONE;
     end else if (flit_type == TYPE_WRITE) begin
-      decision_now = DECIDE_WRITE;
+      decision_now = flit_release ? DECIDE_RELEASE : DECIDE_WRITE;
+      complete_now = flit_release & slot_valid & (entry_group == flit_group);
     end else if (flit_type == TYPE_READ) begin
       decision_now = DECIDE_READ;
     end else if (!flit_eligible) begin

@@ -2,9 +2,8 @@
 # views.mk : hand-off views of the block for the switch top
 # =============================================================================
 
-# Inputs: the final database of release 1.2's ECO, and its GDS. Release
-# 1.1's views come from VIEWS_RESULTS=build/flow/results/asap7/coloane_red/eco.
-VIEWS_RESULTS ?= build/flow/results/asap7/coloane_red/release
+# Inputs: the final database of the sign-off ECO, and its GDS.
+VIEWS_RESULTS ?= build/flow/results/asap7/coloane_red/eco
 VIEWS_DB      ?= $(VIEWS_RESULTS)/6_final.odb
 VIEWS_GDS     ?= $(VIEWS_RESULTS)/6_final.gds
 VIEWS_OUT     ?= build/views
