@@ -56,7 +56,7 @@ endef
 SYNTH_INPUTS     = $(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc flow/flow.sdc flow/config.mk
 FLOORPLAN_INPUTS = $(KEYS)/synth.key $(RESULTS)/1_2_yosys.v flow/config.mk flow/outline.tcl \
                    flow/floorplan.tcl flow/macro_place.tcl flow/pdn.tcl flow/scan_swap.tcl
-GP_INPUTS        = $(KEYS)/floorplan.key flow/config.mk flow/global_place_post.tcl \
+GP_INPUTS        = $(KEYS)/floorplan.key flow/config.mk flow/global_place_post.tcl flow/spare_cells.tcl \
                    flow/scan_stitch.tcl flow/scan_chains.tcl
 PLACE_INPUTS     = $(KEYS)/gp.key flow/config.mk flow/detail_place_post.tcl
 CTS_INPUTS       = $(KEYS)/place.key flow/backend.mk flow/set_rc.tcl flow/cts_pre.tcl flow/cts_post.tcl \

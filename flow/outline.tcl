@@ -1,15 +1,18 @@
 # =============================================================================
-# outline.tcl : size the L outline from the synthesized netlist
+# outline.tcl : the fixed L outline and the utilization of the synthesized
+# netlist in it
 # =============================================================================
 
 # Environment: SYNTH_ODB (1_synth.odb) and OUTLINE_FILE (written). Sizes in
-# um. The die is W x H with W = 1.6 H, and its north-east quarter is the
-# replicator's notch.
+# um. The die is release 1.1's, a fixed input of the flow since release 1.3:
+# the L's bounding box is W x H, and its north-east quarter, W/2 x H/2, is the
+# replicator's notch. Sized again from each synthesis, the height would round
+# one row step lower for the folded RTL and move every macro and pin of the
+# hand-off (specification, section Outline).
 
-set utilization 0.54
-set aspect      1.6
+set width       219.456
+set height      137.160
 set margin      2.16
-set row_height  0.27
 
 read_db $::env(SYNTH_ODB)
 set db    [ord::get_db]
@@ -45,26 +48,8 @@ foreach inst [$block getInsts] {
 # Outline
 # =============================================================================
 
-# The L's core is the core box less the notch, which is W/2 x H/2 wide, so
-# core = (W - 2m)(H - 2m) - WH/4. H steps by two rows, so that the notch
-# corner falls on a row edge and W = 1.6 H on the site grid.
-proc l_core_area {height} {
-  global aspect margin
-  set width [expr {$aspect * $height}]
-  expr {($width - 2 * $margin) * ($height - 2 * $margin) - $width * $height / 4}
-}
-
-set needed [expr {($cell_area + $macro_area) / $utilization}]
-set step   [expr {2 * $row_height}]
-set height [expr {4 * $margin + $step}]
-while {[l_core_area [expr {$height + $step}]] < $needed} {
-  set height [expr {$height + $step}]
-}
-if {abs([l_core_area [expr {$height + $step}]] - $needed) < abs([l_core_area $height] - $needed)} {
-  set height [expr {$height + $step}]
-}
-set width [expr {$aspect * $height}]
-set core  [l_core_area $height]
+# The L's core is the core box less the notch.
+set core [expr {($width - 2 * $margin) * ($height - 2 * $margin) - $width * $height / 4}]
 
 set x0 $margin
 set y0 $margin

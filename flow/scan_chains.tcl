@@ -97,6 +97,18 @@ proc scan_chains::serpentine {flops} {
   lmap entry [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 $ordered]]] {lindex $entry 3}
 }
 
+# The spare flip-flops sit in pairs all over the block on the ungated clock.
+# In the ungated branch's serpentine they were joined by links of up to
+# 55 um, which placement repair buffered and upsized (spare-place). They are
+# left out of the branches and each pair is put in afterwards between the
+# two neighbours nearest to it (insert_spares).
+proc scan_chains::spare_pair {flop} {
+  if {[regexp {^(spare_g\d+)_} [$flop getName] -> group] && [branch $flop] eq "ungated"} {
+    return $group
+  }
+  return ""
+}
+
 proc scan_chains::distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
@@ -106,8 +118,14 @@ proc scan_chains::distance {a b} {
 # into a branch up to tolerance ps later than the one it leaves.
 proc scan_chains::order {{arrivals {}} {tolerance 0.0}} {
   set groups [dict create]
+  set spares [dict create]
   foreach flop [scan_flops] {
-    dict lappend groups [branch $flop] $flop
+    set pair [spare_pair $flop]
+    if {$pair ne ""} {
+      dict lappend spares $pair $flop
+    } else {
+      dict lappend groups [branch $flop] $flop
+    }
   }
   set pending [dict create]
   dict for {name flops} $groups {
@@ -119,6 +137,7 @@ proc scan_chains::order {{arrivals {}} {tolerance 0.0}} {
   set here {0.0 0.0}
   set last Inf
   set ordered {}
+  set times {}
   set branches {}
   while {[dict size $pending] > 0} {
     set allowed {}
@@ -155,12 +174,60 @@ proc scan_chains::order {{arrivals {}} {tolerance 0.0}} {
       set flops [lreverse $flops]
     }
     lappend ordered {*}$flops
+    lappend times {*}[lrepeat [llength $flops] $arrival]
     lappend branches $name
     set here [centre [lindex $flops end]]
     set last $arrival
     dict unset pending $name
   }
   puts "scan_chains: [llength $ordered] flip-flops in [llength $branches] branches"
+  set ungated [expr {[dict exists $arrivals ungated] ? [dict get $arrivals ungated] : 0.0}]
+  insert_spares $ordered $times $spares $ungated $tolerance
+}
+
+# Each spare pair goes between the neighbours a and b where its longer link is
+# shortest, with the added wire as a tie-break, among the joins that stay
+# hold safe: the pair is clocked at most
+# tolerance later than a, and b at most tolerance later than the pair.
+proc scan_chains::insert_spares {ordered times spares arrival tolerance} {
+  set points [lmap flop $ordered {centre $flop}]
+  set longest 0.0
+  foreach pair [lsort [dict keys $spares]] {
+    set flops [serpentine [dict get $spares $pair]]
+    set first [centre [lindex $flops 0]]
+    set last  [centre [lindex $flops end]]
+    set best -1
+    set best_cost Inf
+    set fallback -1
+    set fallback_cost Inf
+    for {set i 0} {$i < [llength $ordered] - 1} {incr i} {
+      set a [lindex $points $i]
+      set b [lindex $points $i+1]
+      set in  [distance $a $first]
+      set out [distance $last $b]
+      set cost [expr {max($in, $out) + 0.1 * ($in + $out - [distance $a $b])}]
+      if {$cost < $fallback_cost} {
+        set fallback_cost $cost
+        set fallback $i
+      }
+      if {$cost < $best_cost && $arrival <= [lindex $times $i] + $tolerance
+          && [lindex $times $i+1] <= $arrival + $tolerance} {
+        set best_cost $cost
+        set best $i
+      }
+    }
+    if {$best < 0} {
+      puts "scan_chains: no hold-safe join for $pair, placed where it adds least wire"
+      set best $fallback
+    }
+    set at [expr {$best + 1}]
+    set ordered [linsert $ordered $at {*}$flops]
+    set times   [linsert $times $at {*}[lrepeat [llength $flops] $arrival]]
+    set points  [linsert $points $at {*}[lmap flop $flops {centre $flop}]]
+    set link [expr {max([distance [lindex $points $best] $first], [distance $last [lindex $points $at+[llength $flops]]])}]
+    set longest [expr {max($longest, $link)}]
+  }
+  puts [format "scan_chains: %d spare pairs joined, longest link to or from a pair %.1f um" [dict size $spares] $longest]
   return $ordered
 }
 
@@ -328,8 +395,18 @@ proc scan_chains::stitch {ordered} {
     set end   [expr {($i + 1) * $total / $chains - 1}]
     set chain [lrange $ordered $start $end]
 
-    if {[lsearch -exact $first_stages [lindex $chain end]] >= 0} {
-      set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+    # The tail drives the scan-out path. It must be neither a synchronizer's
+    # first stage nor a spare, whose fixed x1 output would have to drive that
+    # wire, so the last flip-flop that is neither moves to the end.
+    set last [lindex $chain end]
+    if {[lsearch -exact $first_stages $last] >= 0 || [spare_pair $last] ne ""} {
+      for {set j [expr {[llength $chain] - 1}]} {$j >= 0} {incr j -1} {
+        set flop [lindex $chain $j]
+        if {[lsearch -exact $first_stages $flop] < 0 && [spare_pair $flop] eq ""} {
+          break
+        }
+      }
+      set chain [linsert [lreplace $chain $j $j] end $flop]
     }
 
     set previous $head($i)

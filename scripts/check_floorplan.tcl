@@ -34,6 +34,22 @@ set notch_x [expr {$width / 2}]
 set notch_y [expr {$height / 2}]
 puts [format "die %.3f x %.3f um, notch from (%.3f, %.3f)" $width $height $notch_x $notch_y]
 
+# Die and core are fixed inputs of the flow since release 1.3: release 1.1's
+# 219.456 x 137.160 um L, with a core 2.16 um inside it (specification,
+# section Outline).
+set die_box  [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+foreach {name box fixed} [list die $die_box {0.0 0.0 219.456 137.160} core $core_box {2.160 2.160 217.296 135.000}] {
+  set same 1
+  foreach value $box expected $fixed {
+    if {abs($value - $expected) > 0.0005} {
+      set same 0
+    }
+  }
+  set message [format "%s box (%.3f, %.3f) to (%.3f, %.3f), fixed (%.3f, %.3f) to (%.3f, %.3f)" $name {*}$box {*}$fixed]
+  if {$same} { pass $message } else { fail $message }
+}
+
 # =============================================================================
 # Utilization
 # =============================================================================

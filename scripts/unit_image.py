@@ -5,6 +5,7 @@
 
 # Run as: $PYTHON_EXE scripts/unit_image.py build/flow/results/asap7/coloane_red/eco/6_final.def build/pictures
 # An ECO's added cells: --eco-start START.def on the ECO's own DEF
+# Spare cell groups (spares.png) are drawn whenever the DEF has spare cells.
 
 import argparse
 import os
@@ -57,6 +58,7 @@ HOLD      = re.compile(r"^hold\d+$")
 REPAIR    = re.compile(r"^(place|rebuffer|clone|wire|input|output|load_slew|split|max_length|scan_out_buffer_)\d*")
 LOGIC     = re.compile(r"^_\d+_$")
 ECO_CELL  = re.compile(r"^release_eco\.")
+SPARE     = re.compile(r"^spare_(g\d+)_")
 UNIT_NAME = re.compile(r"^(lane\[\d+\]|[a-z][a-z0-9_]*)\.")
 
 OUTPUT_PINS = {"Y", "GCLK", "Q", "QN", "CON", "SN"}
@@ -732,6 +734,62 @@ def eco_picture(design, sizes, classes, units, start_names, width, source):
     return picture, len(added), len(flops)
 
 
+def spare_picture(design, sizes, classes, units, width, source):
+    """Spare cell groups over the placed cells."""
+    picture = Picture(design, width)
+    draw_frame(picture)
+
+    groups = defaultdict(list)
+    kept = picture.layer(FILL_GREY)
+    for name, kind in classes.items():
+        found = SPARE.match(name)
+        if found:
+            groups[found.group(1)].append(name)
+        elif kind not in ("physical", "macro"):
+            kept.insert(cell_box(design, sizes, name))
+    draw_macros(picture, sizes, classes, units, filled=False)
+
+    # A group's frame is drawn at least 10 pixels wide, its cells at least 3.
+    frames = picture.layer(0xffffff, INK, 1, 2)
+    least = int(10 * picture.pixel)
+    flops = 0
+    for members in groups.values():
+        box = db.Box()
+        for name in members:
+            box += cell_box(design, sizes, name)
+        center = box.center()
+        half_width = max(box.width(), least) // 2
+        half_height = max(box.height(), least) // 2
+        frames.insert(db.Box(center.x - half_width, center.y - half_height,
+                             center.x + half_width, center.y + half_height))
+    least = int(3 * picture.pixel)
+    gates = picture.layer(0xd62728)
+    registers = picture.layer(0x1f77b4)
+    for members in groups.values():
+        for name in members:
+            is_flop = design.components[name][0].startswith("SDFH")
+            flops += is_flop
+            box = cell_box(design, sizes, name)
+            center = box.center()
+            half_width = max(box.width(), least) // 2
+            half_height = max(box.height(), least) // 2
+            (registers if is_flop else gates).insert(db.Box(center.x - half_width, center.y - half_height,
+                                                            center.x + half_width, center.y + half_height))
+    draw_pins(picture)
+    draw_frame(picture, with_notch=False)
+
+    cells = sum(len(members) for members in groups.values())
+    picture.add_legend(f"spare group ({len(groups)})", 0xffffff, INK, 1, 2)
+    picture.add_legend(f"spare gate, tie cell ({cells - flops})", 0xd62728)
+    picture.add_legend(f"spare flip-flop ({flops})", 0x1f77b4)
+    picture.add_legend("placed cells", FILL_GREY)
+    picture.add_legend("SRAM macro", 0xffffff, INK, 1, 2)
+    picture.add_legend("notch (replicator)", NOTCH_GREY, NOTCH_GREY, 9)
+    picture.add_legend("port pin", INK)
+    picture.draw_legend("coloane_red spare cell groups, power grid hidden", source)
+    return picture, len(groups), cells, flops
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", type=Path)
@@ -764,10 +822,18 @@ def main():
     arguments.out_folder.mkdir(parents=True, exist_ok=True)
     for width, name in ((arguments.width, "units.png"), (arguments.small_width, "units-small.png")):
         unit_picture(design, sizes, classes, units, width, source).save(arguments.out_folder / name)
-    clock_picture(design, sizes, classes, units, levels, branches, arguments.width, source).save(
-        arguments.out_folder / "clock-tree.png")
+    if max((levels[name] for name in branches), default=0) > 0:
+        clock_picture(design, sizes, classes, units, levels, branches, arguments.width, source).save(
+            arguments.out_folder / "clock-tree.png")
+    else:
+        print("unit_image: no clock tree built, clock-tree.png not drawn")
     picture, density = density_picture(design, sizes, classes, units, directions, arguments.width, source)
     picture.save(arguments.out_folder / "routing-density.png")
+
+    if any(SPARE.match(name) for name in classes):
+        picture, group_count, cells, flops = spare_picture(design, sizes, classes, units, arguments.width, source)
+        picture.save(arguments.out_folder / "spares.png")
+        print(f"unit_image: {group_count} spare groups, {cells} spare cells, {flops} of them flip-flops")
 
     if arguments.eco_start:
         if not arguments.eco_start.is_file():
