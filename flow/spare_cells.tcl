@@ -139,6 +139,24 @@ proc spare_cells::nearest_leaf {leaves x y} {
   return $best
 }
 
+# The supply nets by signal type. There must be one of each.
+proc spare_cells::supply_nets {block} {
+  set supplies {}
+  foreach net [$block getNets] {
+    set type [$net getSigType]
+    if {$type eq "POWER" || $type eq "GROUND"} {
+      if {[dict exists $supplies $type]} {
+        error "spare_cells: more than one $type net"
+      }
+      dict set supplies $type $net
+    }
+  }
+  if {[dict size $supplies] != 2} {
+    error "spare_cells: no power or no ground net"
+  }
+  return $supplies
+}
+
 # Free intervals of every row, in dbu: the row less its fixed cells and the
 # placement blockages over it. Each entry is y, height, orientation, site
 # width and a sorted list of {x_low x_high} intervals.
@@ -349,6 +367,7 @@ proc spare_cells::run {} {
 
   set clock_net  [ungated_clock_net $block]
   set leaves     [scan_enable_leaves $block]
+  set supplies   [supply_nets $block]
   set free       [free_rows $block]
   lassign [grid $block $free] px py points
   puts [format "spare_cells: grid %.3f x %.3f um, %d points" $px $py [llength $points]]
@@ -411,6 +430,16 @@ proc spare_cells::run {} {
         incr at [$master getWidth]
       }
       occupy free $index [lindex $site 1] $total
+    }
+
+    # Supplies first: global_connect skips a dont_touch instance.
+    foreach inst $placed {
+      foreach iterm [$inst getITerms] {
+        set type [$iterm getSigType]
+        if {$type eq "POWER" || $type eq "GROUND"} {
+          $iterm connect [dict get $supplies $type]
+        }
+      }
     }
 
     # Ties, clock and scan enable
