@@ -19,7 +19,7 @@ CHECKS_OPENROAD    = timeout 1200 openroad -no_init -threads $(CHECKS_THREADS) -
 CHECKS_NETLIST_ARG = $(if $(CHECKS_NETLIST),--netlist $(CHECKS_NETLIST))
 CHECKS_SPEF_ARG    = $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF))
 
-OWN_CHECKS = check-reset-x check-outline check-gated check-vt check-scan check-clock check-power
+OWN_CHECKS = check-reset-x check-outline check-gated check-vt check-scan check-clock check-power check-spares
 
 .PHONY: own-checks $(OWN_CHECKS) router-markers
 
@@ -59,6 +59,12 @@ check-power:
 	POWER_DB=$(CHECKS_DB) POWER_SDC=$(CHECKS_SDC) POWER_SPEF=$(CHECKS_SPEF) POWER_VCD_DIR=$(CHECKS_WORK)/power \
 	  POWER_RUNS="workload idle load25" $(CHECKS_OPENROAD) scripts/power_groups.tcl > $(CHECKS_WORK)/power/groups.log
 	grep '^POWER' $(CHECKS_WORK)/power/groups.log
+
+# Spare cells of the checked database against the spare stage's report
+CHECKS_SPARE_REPORT ?= build/flow/reports/asap7/coloane_red/base/spare_cells.rpt
+
+check-spares:
+	timeout 1200 openroad -python -no_init -exit scripts/check_spares.py --db $(CHECKS_DB) --report $(CHECKS_SPARE_REPORT)
 
 # Classes of the ECO router's last markers, each checked again on the written
 # database by the router's own checker. Not part of own-checks: it takes
