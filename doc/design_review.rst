@@ -134,7 +134,7 @@ and the others are planned.
 ===============
 
 Later work changed the architecture in four places, and each change was
-reviewed the same way. The table below gives the cases S1 to S4.
+reviewed the same way. The table below gives the cases L1 to L4.
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +146,7 @@ reviewed the same way. The table below gives the cases S1 to S4.
      - Fix
      - Test or run
      - Status
-   * - S1
+   * - L1
      - One global expected-contributor register serves all groups. When
        jobs with groups of 8 and of 32 share a port, a group of 8 opened
        under a count of 32 never completes, and a group of 32 opened under a
@@ -157,7 +157,7 @@ reviewed the same way. The table below gives the cases S1 to S4.
        interface, section 4.2)
      - ``test=config``
      - Passes
-   * - S2
+   * - L2
      - With eight staging beats and a sender turnaround of 3 cycles, the
        credit loop is 9 cycles long. The sender gets 8 beats in 9 cycles,
        and FP32 traffic falls to 4.5 cycles a flit
@@ -166,7 +166,7 @@ reviewed the same way. The table below gives the cases S1 to S4.
        cycles supported (Coloane-RED specification, section 12.2)
      - ``test=workload`` at a turnaround of 3 cycles, 4.00 cycles a flit
      - Passes
-   * - S3
+   * - L3
      - An FP16 sum that rounds into the FP16 subnormal range is left
        subnormal, and an FP16 subnormal input widens to a normal FP32 value,
        so it was unclear whether it flushes
@@ -177,7 +177,7 @@ reviewed the same way. The table below gives the cases S1 to S4.
      - Subnormal pairs in ``test=errors`` (FP16 0x0600 + 0x8400 gives
        0x0000)
      - Passes
-   * - S4
+   * - L4
      - Sender behaviour while ``ing_link_up`` is low was undefined. A beat
        sent during reset could be taken and credited, or a credit owed
        before the reset could arrive after the rise, leaving the sender
@@ -335,7 +335,9 @@ The plan for release 1.2, the ``RELEASE`` register added by ECO to release
 1.1, was reviewed before the change was made, and two findings came back.
 The table below gives them as E1 and E2, each with the test or run that
 covers it. Run ``signoff-1.2`` at commit ``65b5604`` passed both on the
-patched RTL and in sign-off's gate-level runs of its ECO netlist.
+patched RTL and in sign-off's gate-level runs of its ECO netlist. Since
+release 1.3 the register is part of the RTL, and the status below is that of
+the bench on the folded RTL.
 
 .. list-table::
    :header-rows: 1
@@ -359,12 +361,13 @@ patched RTL and in sign-off's gate-level runs of its ECO netlist.
        hit in ``complete``. It moves only the valid bit and
        ``OPEN_GROUPS``, and 0x11 is recognized at ingress on a first beat
        of type 1 (Coloane-RED specification, section 4.3)
-     - Release 1.2 bench, run ``test=config``: releases of IDs 1, 5, 7 and
-       0x10 on an empty slot, on a slot held by another group and open,
-       each followed by reads of ``OPEN_GROUPS`` and all eight
-       ``EXPECT_COUNTn``, and a contribution to group 0x11, on RTL and
-       in sign-off's gate-level runs of the ECO netlist
-     - Passes (RTL, and the ECO netlist of run ``signoff-1.2``)
+     - Bench run ``test=config``: releases of IDs 1, 5, 7 and 0x10 on an
+       empty slot, on a slot held by another group and open, each followed
+       by reads of ``OPEN_GROUPS`` and all eight ``EXPECT_COUNTn``, and a
+       contribution to group 0x11, on the RTL and in sign-off's gate-level
+       runs
+     - Passes on the RTL (run ``function-1.3``: design 14 of 14, bench 15
+       of 15). Gate-level runs pending in run ``signoff-1.3``
    * - E2
      - With an expected count of 2, group G allocates from source 0, a
        release of G discards it, and G's source 1 opens a new instance
@@ -375,8 +378,84 @@ patched RTL and in sign-off's gate-level runs of its ECO netlist.
        staged or on its way, as for ``FLUSH`` (Coloane-RED interface,
        section 4.3)
      - Group-table model: deadlock-free under the rule, and variant
-       ``late_after_release`` fails with this trace. Release 1.2 bench,
-       run ``test=config``: the trace in FP32 and FP16, with two flits of
+       ``late_after_release`` fails with this trace. Bench run
+       ``test=config``: the trace in FP32 and FP16, with two flits of
        another group leaving as kind 1 and ``OPEN_GROUPS`` reading 1, on
-       RTL and in sign-off's gate-level runs of the ECO netlist
-     - Passes (RTL, and the ECO netlist of run ``signoff-1.2``)
+       the RTL and in sign-off's gate-level runs
+     - Passes on the RTL (run ``function-1.3``: design 14 of 14, bench 15
+       of 15). Gate-level runs pending in run ``signoff-1.3``
+
+6 Release 1.3 findings
+======================
+
+Release 1.3 folds the ``RELEASE`` register into the RTL and places spare
+cells, so that release 1.4 can be a metal-only change (Coloane-RED
+specification, sections 8.1 and 8.4). The table below gives the findings S1
+to S5 on this base, each with its fix and the check or run that covers it.
+Their status will be filled from the release run ``signoff-1.3``, which has
+not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - S1
+     - A spare flip-flop marked dont_touch stops the flow at the clock tree
+       with ODB-0370. The tree builder moves every sink onto a leaf net,
+       and the scan restitch after the tree reconnects every scan pin
+     - High
+     - dont_touch on the spare gates and tie cells only. The spare
+       flip-flops are placed firm and left free (Coloane-RED
+       specification, section 8.4)
+     - Record of the first run through the clock tree with spares
+     - Open, run ``signoff-1.3`` pending
+   * - S2
+     - The outline was sized again from each synthesis. For the RTL with
+       the ``RELEASE`` register its height rounds one row step lower, to
+       218.592 um by 136.620 um (29,864 um2), which fails the locked die
+       area of 30,100 to 30,101 um2 and moves every macro and pin that the
+       switch top sees
+     - High
+     - Die and core are fixed inputs of the flow, release 1.1's outline
+       with the core 2.16 um inside it (Coloane-RED specification, section
+       8.1)
+     - Floorplan target script (``scripts/check_floorplan.tcl``, die and
+       core lines), the spare check and sign-off's die-area goal
+     - Open, run ``signoff-1.3`` pending
+   * - S3
+     - A grid of 45 groups (10 by 6, steps of 21.5 um by 22.1 um) leaves
+       row sites 16.66 um from the nearest group, and one of 62 groups
+       (11 by 7) 15.95 um, over the 15 um limit
+     - Medium
+     - A 12 by 7 grid with steps of about 18 to 19 um, 66 groups
+       (Coloane-RED specification, sections 8.4 and 12.7)
+     - Spare check, worst distance on the final database
+     - Open, run ``signoff-1.3`` pending
+   * - S4
+     - A spare flip-flop on the nearest clock gate loads only while that
+       gate's enable is set, so it can hold only a bit of that gate's
+       register group. A new configuration bit in a lane band would sit
+       behind an operand gate that a configuration packet never opens
+     - Medium
+     - Spare flip-flops on the ungated register clock. An ECO builds any
+       enable as a hold mux from a spare AO22 (Coloane-RED specification,
+       section 8.4)
+     - Spare check (clock net), gated share and idle ratio of the release
+       run
+     - Open, run ``signoff-1.3`` pending
+   * - S5
+     - A metal-only change cannot resize a cell, swap its flavour or add a
+       buffer, so a slow spare leaves a setup miss that the fix cannot
+       close
+     - Medium
+     - Spare gates SLVT in x2 drive and the spare buffer x4 (Coloane-RED
+       specification, section 8.4)
+     - Spare check (masters), and the 15 um path estimate of Coloane-RED
+       specification, section 12.7 (+902.9 ps at SS)
+     - Open, run ``signoff-1.3`` pending

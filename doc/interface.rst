@@ -361,9 +361,8 @@ The registers are listed below. An address matches only if all 32 bits of
      - ``RELEASE``
      - WO
      - none
-     - Release 1.2. A write frees the entry of the open group whose ID is
-       ``ing_data[31:0]`` (section 4.3). Reads return 0. Release 1.1
-       ignores the write
+     - A write frees the entry of the open group whose ID is
+       ``ing_data[31:0]`` (section 4.3). Reads return 0
    * - 0x20
      - ``RESULT_COUNT``
      - RO [15:0]
@@ -397,14 +396,14 @@ opened after it.
 4.3 Group release
 -----------------
 
-From release 1.2, ``RELEASE`` discards one open group and leaves every other
-entry of the group table as it is. The written value is a group ID, and the
-write is looked up on that group's slot as a contribution of the group would
-be. It hits if the entry is valid and holds that group, and misses
-otherwise. On a hit the entry is freed, the group's sums are discarded and
-``OPEN_GROUPS`` reads one less. On a miss nothing changes. In both cases no
-egress beat leaves, and ``RESULT_COUNT``, ``RETRY_COUNT`` and
-``REJECT_COUNT`` do not move.
+``RELEASE`` discards one open group and leaves every other entry of the
+group table as it is. The written value is a group ID, and the write is
+looked up on that group's slot as a contribution of the group would be. It
+hits if the entry is valid and holds that group, and misses otherwise. On a
+hit the entry is freed, the group's sums are discarded and ``OPEN_GROUPS``
+reads one less. On a miss nothing changes. In both cases no egress beat
+leaves, and ``RESULT_COUNT``, ``RETRY_COUNT`` and ``REJECT_COUNT`` do not
+move.
 
 Firmware can clear a slot whose flits keep leaving as kind 1 by releasing
 each group ID that it believes idle. It need not know which group holds the
@@ -607,7 +606,7 @@ None of them changes the group table.
 -------------------------------
 
 Configuration packets act at their decision in arrival order, which gives
-the outcomes below. The rows that name ``RELEASE`` apply from release 1.2.
+the outcomes below.
 
 .. list-table::
    :header-rows: 1

@@ -90,10 +90,9 @@ is copied into the result buffer during those cycles, beat by beat, and its
 bank read data is discarded. It is not kept in staging until it leaves,
 because that would hold back its credits and lengthen the credit loop
 (section 12.2). A configuration write acts on ``config_regs`` after its
-decision, and a read puts one response beat into the result buffer. From
-release 1.2 a write to ``RELEASE`` acts on the group table instead (section
-4.3). The egress packer drains the result buffer in issue order onto the
-notch edge.
+decision, and a read puts one response beat into the result buffer. A write
+to ``RELEASE`` acts on the group table instead (section 4.3). The egress
+packer drains the result buffer in issue order onto the notch edge.
 
 The read bus of each bank is 256 bits wide and runs from the macros in the arm
 of the L to the lanes at the inner corner. The write-back bus carries the same
@@ -133,9 +132,9 @@ is computed in that cycle and registered at its end.
        entry of the result buffer
    * - 3
      - The registered decision acts: table write-back, valid bits, status
-       counters, a configuration write or flush, a release (release 1.2),
-       and the header push into the header FIFO. Row 0 is in stage A, which
-       holds the forward mux
+       counters, a configuration write or flush, a release, and the header
+       push into the header FIFO. Row 0 is in stage A, which holds the
+       forward mux
    * - 4 to 6
      - Stages B, C and D of row 0. Rows 1 to 3 follow one cycle apart
    * - 7
@@ -350,20 +349,20 @@ listed are written as 0 and not read.
      - Arrival count
 
 Reset and a flush clear the 64 valid bits in one cycle, because they are
-flip-flops. From release 1.2 a release clears the valid bit of one slot
-(section 4.3). The decision rules that use these words are given in
-Coloane-RED interface, section 6.1. The same document gives the rules that
-keep the table live, which are the sender retry rule (section 3.2), the
-outcome of a late duplicate (section 6.2) and the use of ``FLUSH`` and
-``RELEASE`` for recovery only (sections 6.4 and 4.3).
+flip-flops. A release clears the valid bit of one slot (section 4.3). The
+decision rules that use these words are given in Coloane-RED interface,
+section 6.1. The same document gives the rules that keep the table live,
+which are the sender retry rule (section 3.2), the outcome of a late
+duplicate (section 6.2) and the use of ``FLUSH`` and ``RELEASE`` for
+recovery only (sections 6.4 and 4.3).
 
 4.3 Group release
 -----------------
 
-Release 1.2 adds the ``RELEASE`` register at 0x11, which frees the table
-entry of one group (Coloane-RED interface, section 4.3). It is built as an
-ECO on the release 1.1 database and changes ingress, the decision and the
-valid bits as described below.
+The ``RELEASE`` register at 0x11 frees the table entry of one group
+(Coloane-RED interface, section 4.3). It acts at ingress, in the decision
+and on the valid bits, as described below. Releases before 1.2 ignore a
+write to 0x11.
 
 At ingress, ``port_release`` is set after the port registers when
 ``port_type`` is ``TYPE_WRITE`` and ``port_group`` is 0x11. The flit queue
@@ -375,11 +374,11 @@ from the head entry at issue with the other flit fields. A read of 0x11, a
 packet of type 3 and a contribution to group 0x11 are not releases.
 
 The release is decided in cycle 2 with its own code, ``DECIDE_RELEASE``
-(3'd7), which a configuration write with ``flit_release`` set takes in
-place of ``DECIDE_WRITE``. Codes 0 to 6 keep their values. The hit is registered in
-``complete``, and it is set when the valid bit of the slot is set and the
-entry's group equals ``flit_group``. A release is never decided as a
-configuration write. Register writes and ``FLUSH`` are decoded from
+(3'd7), which a configuration write with ``flit_release`` set takes in place
+of ``DECIDE_WRITE``. Codes 0 to 6 are the other decisions. The hit is
+registered in ``complete``, and it is set when the valid bit of the slot is
+set and the entry's group equals ``flit_group``. A release is never decided
+as a configuration write. Register writes and ``FLUSH`` are decoded from
 ``flit_group`` in cycle 3, where a release carries the released ID, so a
 release decided as a write would act on the register whose address equals
 that ID (a release of group 0x10 would flush the table).
@@ -394,11 +393,10 @@ produces no egress beat. After a hit, the next contribution on the slot
 allocates and loads its own widened elements, as every first contribution
 does.
 
-The RTL gains 13 register bits, which are the 12 ``release_flag`` bits and
-``flit_release``. Synthesis recodes the decision register one-hot, and
-``DECIDE_RELEASE`` takes a state bit of its own, so the netlist gains 14
-flip-flops. The ECO adds them as scan flip-flops and stitches each into a
-different chain.
+The release logic holds 13 register bits in the RTL, which are the 12
+``release_flag`` bits and ``flit_release``. Synthesis gives it 14
+flip-flops, one more than the RTL bits, because the decision register is
+recoded one-hot and ``DECIDE_RELEASE`` takes a state bit of its own.
 
 5 Arithmetic
 ============
@@ -570,7 +568,10 @@ swapped for its SDFH scan twin right after the floorplan, so that placement,
 timing and utilization see the scan cells, and the chains are stitched after
 placement. The first stage of the reset synchronizer never ends a chain, so
 that ``scan_out`` does not carry a value sampled from the asynchronous
-``rst_n``. Shift runs at 100 MHz, and the clock gates are open through their
+``rst_n``. Inside a chain the flip-flops of one clock-gate branch follow
+each other, and a chain steps into another branch only where that branch is
+clocked no later than the one it leaves, within a tolerance, so that the
+joins are hold safe. Shift runs at 100 MHz, and the clock gates are open through their
 SE pins while ``scan_en`` is high. The shift mode times ``scan_en`` as an
 input with the shift budgets, so its tree to every SE pin is checked and it
 may change while ``clk`` runs.
@@ -581,12 +582,24 @@ may change while ``clk`` runs.
 8.1 Outline
 -----------
 
-The outline is an L. Its bounding box is W by H with W = 1.6 H, and the
-north-east quarter (W/2 by H/2) is removed for the replicator. The first
-estimate is 200 um by 125 um, derived in section 12.1, and the figure is fixed
-at RTL freeze from the first synthesis. The die is a polygon only if all
-tools in the flow accept one. Otherwise it is the bounding box with a full
-placement and routing blockage over the notch.
+The outline is an L. Its bounding box is W by H, and the north-east quarter
+(W/2 by H/2) is removed for the replicator. The die is the bounding box with
+a full placement and routing blockage over the notch, and the core is the L
+2.16 um inside the die on every edge, the two edges of the notch included.
+
+The die and core are fixed inputs of the flow. The die is release 1.1's,
+219.456 um by 137.160 um with a notch of 109.728 um by 68.580 um. It was
+sized with W = 1.6 H so that release 1.1's synthesized scan netlist and the
+macros fill 54% of the L (section 12.1). The outline script does not size
+the outline and only reports the utilization of the L for each synthesis.
+Sized again from the synthesis of the RTL with the ``RELEASE`` register, the
+height would round one row step lower, to 218.592 um by 136.620 um
+(29,864 um2). That outline fails the locked die area of 30,100 to
+30,101 um2 and moves every macro and pin that the switch top sees.
+
+RTL freeze is at commit ``d4e80f6``, which folds the ``RELEASE`` register
+into the RTL. The freeze moved there from release 1.1's because that commit
+changes the RTL that every later run synthesizes.
 
 The sketch below shows the first placement, with north up and the first
 estimate of the outline.
@@ -634,7 +647,8 @@ place of each macro.
      - MY, pins facing east
 
 The hold buffers and bus repeaters of each pair sit in its channel, beside the
-pins that they serve. Each macro keeps a 2 um halo. The channel width is derived in section 12.5.
+pins that they serve. Rows and the macro grids stop 1.08 um from each
+macro. The channel width is derived in section 12.5.
 Rounding and the egress packer sit at the east end of the north-west arm,
 against the notch edge.
 
@@ -667,6 +681,182 @@ Pins are placed by edge as listed below. No pin is placed on any other edge.
 
 Signals use M1 to M7. M1 carries cell pins and the router works on M2 to M7.
 M8 and M9 carry power only.
+
+8.4 Spare cells
+---------------
+
+Spare cells let a later fix be made as a metal-only change. They stand in 66
+groups of the same cells on a regular grid over the L. The spares are added
+after synthesis and are not part of the design's size. They are counted
+apart from the estimate of 48,000 cells and from the synthesis ceiling.
+
+The grid divides the core's bounding box, 215.136 um by 132.840 um, into the
+fewest equal steps of at most 19 um, which gives 12 by 7 cells of 17.928 um
+by 18.977 um. A group stands at the centre of each grid cell. A centre keeps
+its group while a free row site lies within half a step of it, so the 18
+centres inside the notch drop out and 66 of the 84 remain. The six centres on
+the notch's south edge keep their groups in the rows just below it. A group
+whose centre falls on a macro or its halo moves to the nearest free sites.
+No row site may lie more than 15 um from the centre of a group. The grid and
+this limit are derived in section 12.7.
+
+Each group holds the cells in the table below. The flip-flops sit in the row
+of the grid point, the NAND, NOR and XNOR gates in the row above and the
+other cells in the row below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 48
+
+   * - Kind
+     - Master
+     - Count
+     - Use
+   * - Scan flip-flop
+     - SDFHx1_ASAP7_75t_L
+     - 2
+     - A new or moved register bit
+   * - NAND2
+     - NAND2x2_ASAP7_75t_SL
+     - 2
+     - Any function, with the NOR gates and inverters
+   * - NOR2
+     - NOR2x2_ASAP7_75t_SL
+     - 2
+     - Any function, with the NAND gates and inverters
+   * - XNOR2
+     - XNOR2x2_ASAP7_75t_SL
+     - 1
+     - Compare or parity bit, such as a tag or hash term
+   * - Inverter
+     - INVx2_ASAP7_75t_SL
+     - 2
+     - Polarity, and the Q of a spare flip-flop from its QN
+   * - Buffer
+     - BUFx4_ASAP7_75t_SL
+     - 1
+     - A long new wire or a large new load
+   * - AND2
+     - AND2x2_ASAP7_75t_SL
+     - 1
+     - Qualifying a condition
+   * - OR2
+     - OR2x2_ASAP7_75t_SL
+     - 1
+     - Merging conditions
+   * - AO22
+     - AO22x2_ASAP7_75t_SL
+     - 1
+     - Two-input mux, and the hold mux of a spare flip-flop
+   * - OA21
+     - OA21x2_ASAP7_75t_SL
+     - 1
+     - Gated condition
+   * - Tie low
+     - TIELOx1_ASAP7_75t_SL
+     - 1
+     - Holds every spare input of its group low
+
+A group is 14 spare cells and a tie cell. The 66 groups hold 132
+flip-flops, 792 gates and 66 tie cells, 990 cells in all (run
+``spare-place``).
+
+The mix follows the only logic change made so far on a placed database,
+which is release 1.2's ECO for the ``RELEASE`` register on release 1.1's
+layout. The table below groups its 357 patch cells by function (run
+``signoff-1.2``, cells of the release netlist that release 1.1's netlist
+lacks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 54 12 12
+
+   * - Function
+     - Masters (count)
+     - Cells
+     - Share
+   * - AO and OA
+     - OA21 (70), AO21 (38), OA22 (30), OA211 (3), OA222 (2), AO32 (2),
+       AO221 (1)
+     - 146
+     - 41%
+   * - AND and OR
+     - AND4 (20), OR2 (18), AND2 (13), AND3 (11), AND5 (10), OR3 (10),
+       OR4 (5)
+     - 87
+     - 24%
+   * - XOR and XNOR
+     - XOR2 (32), XNOR2 (23)
+     - 55
+     - 15%
+   * - AOI and OAI
+     - OAI21 (31), AOI21 (5), AOI22 (1)
+     - 37
+     - 10%
+   * - Inverter
+     - INVx1 (18)
+     - 18
+     - 5%
+   * - NAND and NOR
+     - NAND2 (9), NOR2 (5)
+     - 14
+     - 4%
+
+The same ECO added 14 scan flip-flops, 19 buffers on new scan links and 4
+buffers from design repair. That change was a whole feature. A fix in a
+metal-only release is expected to need a few register bits and a few tens
+of gates, which two or three neighbouring groups hold (24 to 36 gates and 4
+to 6 flip-flops). AND, OR, AO and OA cells made up two thirds of the patch,
+and each group has one AND2, OR2, AO22 and OA21 for them. The NAND and NOR
+gates and the inverters build any other function, the AOI and OAI kinds
+included, and the XNOR serves the compares and hash terms that made up the
+XOR share.
+
+A metal-only change cannot resize a cell, swap its threshold flavour or add
+a buffer, so the spare gates are SLVT in x2 drive and the buffer is x4. The
+flip-flops are the design's LVT scan flip-flop, so that they join the scan
+chains like any other. The 858 SLVT gates and tie cells raise the SLVT share
+by about 1.3 points against the 32% limit. Section 12.7 gives the timing of
+a spare path at SS.
+
+A spare is named ``spare_gNN_<kind>_<n>`` after its group and kind (for
+example ``spare_g17_nand2_1``), and the tie net of a group is
+``spare_gNN_tielo``. The inputs of the spare gates are tied low by their
+group's tie cell, and their outputs are left open. The spare flip-flops are
+the exception. Each is clocked from the ungated register clock, has its SE pin
+on ``scan_en`` (the nearest leaf of its buffer tree) and its D pin tied low,
+and is stitched into the scan chains. Each pair is joined between the two
+flip-flops of a chain nearest to it, where the chain's clock arrivals allow
+the join (section 7.2), and never at a chain's tail, because its fixed x1
+output must not drive the link to the scan-out port. An ECO can
+therefore use it without a clock or scan change.
+
+The spare flip-flops take the ungated clock rather than the nearest clock
+gate. A flip-flop behind a gate can only hold a bit of that gate's register
+group, because it loads only while that group's enable is set. A new
+configuration bit in a lane band, for example, would sit behind an operand
+gate that a configuration packet never opens. On the ungated clock an ECO
+builds any enable as a hold mux from a spare AO22, with a spare inverter
+for the Q that the flip-flop lacks. The cost is small. Of the 12,124
+flip-flops, 308 are on the ungated clock (run ``spare-place``) and 97.5% are
+gated. The 132 spare flip-flops bring the gated share to 96.4%, against the
+90% limit. Their clock pins take about 0.2 mW at TT, estimated from the
+Liberty clock-pin energy at 900 MHz together with the leakage of the spare
+gates. This raises the idle ratio from 8.34% of full load (run
+``signoff-1.2``) to about 9.1%, against the 15% limit.
+
+The spare stage runs after global placement, before the scan chains are
+stitched and before the clock tree is built. The gates and tie cells are
+locked in place (FIXED in DEF) and dont_touch, so that no repair resizes,
+moves or removes them. The flip-flops are placed firm but are not
+dont_touch, because the clock tree builder moves each sink onto a leaf net
+and the scan restitch after the tree reconnects the scan pins. Both stop on
+a dont_touch instance (ODB-0370).
+
+The stage writes the grid, each spare with its master, group, place and
+orientation, and the worst distance from a row site to a group to
+``spare_cells.rpt`` in the flow's reports. The spare check holds the final
+database to that report (section 13.2).
 
 9 Power grid and IR drop
 ========================
@@ -783,6 +973,9 @@ measure the rest.
    * - Gated flip-flops
      - 90% at least
      - project script
+   * - Spare cells, row site to the nearest group centre
+     - 15 um at most
+     - project script
    * - Idle standard-cell power, TT
      - 15% of full load at most
      - project script
@@ -811,7 +1004,8 @@ Cells, counted as scan flip-flops, and macros fill 54% of the L, so
 
    H = sqrt((A_cells + A_macros) / (0.54 * 1.2)),   W = 1.6*H
 
-The first estimate is worked in the table below.
+The first estimate is worked in the table below, followed by the figures of
+the synthesized netlists.
 
 .. list-table::
    :header-rows: 1
@@ -839,6 +1033,11 @@ The first estimate is worked in the table below.
      - 8,612 um2, with macros 11,327 um2
    * - Outline from the synthesized netlist (run ``place-first-rtl``)
      - 219.456 um x 137.160 um, L core 21,054 um2, 53.80%
+   * - Cell area with scan flip-flops, RTL with ``RELEASE`` (run
+       ``spare-place``)
+     - 8,588 um2, with macros 11,304 um2, 53.69% of the fixed L
+   * - Outline if sized again from that synthesis
+     - 218.592 um x 136.620 um, 29,864 um2, L core 20,882 um2, 54.13%
 
 The hold buffers of section 12.5 are added after the clock tree and come on
 top of the 54%.
@@ -993,9 +1192,10 @@ macro inputs, 144 on each 128x64 macro and 142 on each 64x64 macro. With up to
 five hold buffers each (HB1xp67, 0.058 um2), the channels must leave room for
 about 7,200 buffers, or 420 um2. A channel serves two 128x64 macros and
 takes up to 1,440 buffers or 84 um2. At a local density of 60% this is a strip
-about 4.2 um wide along the 33.6 um macro edge. With the two 2 um halos the
-hold buffers alone need 8.2 um between the pin edges of a pair, so each
-channel is at least 9 um wide to leave room for the bus repeaters.
+about 4.2 um wide along the 33.6 um macro edge. With the two 1.08 um halos
+the hold buffers alone need 6.4 um between the pin edges of a pair, so each
+channel is at least 9 um wide to leave room for the bus repeaters. The
+channels are 17.28 um wide.
 
 12.6 Scan chains
 ----------------
@@ -1003,7 +1203,120 @@ channel is at least 9 um wide to leave room for the bus repeaters.
 With about 9,000 flip-flops on 16 chains, each chain would hold about 560
 cells. The built design has 12,110 flip-flops on 16 chains of 756 or 757
 cells (run ``place-first-rtl``), so a full load takes about 7.6 us at
-100 MHz.
+100 MHz. The 14 flip-flops of the ``RELEASE`` register and the 132 spare
+flip-flops of section 8.4 bring the count to 12,256, or 766 cells a chain.
+
+12.7 Spare grid and spare paths
+-------------------------------
+
+On a regular grid, the point of a grid cell farthest from the cell's centre
+is a corner, half the diagonal away. For the cells of 17.928 um by
+18.977 um of section 8.4 this is
+
+.. code-block:: text
+
+   d = sqrt(8.964^2 + 9.489^2) = 13.05 um
+
+which leaves about 2 um under the 15 um limit for the groups that cannot
+stand on their grid point. Rows stop 1.08 um from each macro, so a bank
+macro (8.36 um by 33.6 um) or a table macro (8.36 um by 28 um) keeps rows
+out of a band 10.52 um wide. Each row of a group is placed whole in one free
+stretch of a row, so a group whose grid point falls in such a band moves to
+one side of the macro, and the sites on the other side are served from the
+next grid cell. The worst site is of this kind. It lies just east of the
+fourth macro of bank 0, whose group moved to the west side, 14.80 um from
+the group of the next grid cell to the east (spare stage report, every
+fifth site sampled, run ``spare-place``).
+
+Fewer groups do not meet the limit. The table below gives the grids of
+nearby pitch targets, each placed by the spare stage on the same floorplan
+and measured by its report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 12 18 18
+
+   * - Pitch target
+     - Grid
+     - Step
+     - Groups
+     - Half-diagonal
+     - Worst distance
+   * - 23 um
+     - 10 by 6
+     - 21.514 um x 22.140 um
+     - 45
+     - 15.44 um
+     - 16.66 um
+   * - 20 or 21 um
+     - 11 by 7
+     - 19.558 um x 18.977 um
+     - 62
+     - 13.63 um
+     - 15.95 um
+   * - 19 um
+     - 12 by 7
+     - 17.928 um x 18.977 um
+     - 66
+     - 13.05 um
+     - 14.80 um
+   * - 18 um
+     - 12 by 8
+     - 17.928 um x 16.605 um
+     - 72
+     - 12.25 um
+     - 14.14 um
+
+The 12 by 7 grid is the coarsest that meets the limit. The 45 groups of a
+23 um target fail on the half-diagonal alone, and the 62 groups of the
+11 by 7 grid fail beside the table macros on the bottom row.
+
+A spare path was timed at SS with OpenSTA on the kit's slow Liberty
+(SIMPLE, AO, INVBUF and SEQ, SLVT and LVT). The path runs from the QN pin
+of an SDFHx1_ASAP7_75t_L through 15 um of wire to a spare
+NAND2x2_ASAP7_75t_SL, through 15 um to a spare AO22x2_ASAP7_75t_SL and
+through 15 um to the D pin of another SDFHx1_ASAP7_75t_L, with the other
+gate inputs held at their non-controlling values. Each wire is a ladder of
+ten RC sections with the platform's signal wire RC, which the flow uses for
+its placement parasitics (32.3 ohm/um and 0.173 fF/um). The clock is ideal,
+with a period of 1111 ps and a slew of 60 ps, so clock skew is not
+included. The path carries the 35 ps setup uncertainty and a 5% late derate
+on the data. The table below gives each stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stage
+     - ps
+   * - Clock to QN of the launching flip-flop, 4.5 fF
+     - 92.4
+   * - Wire, 15 um
+     - 1.6
+   * - NAND2x2_ASAP7_75t_SL, A to Y, 3.1 fF
+     - 28.5
+   * - Wire, 15 um
+     - 0.9
+   * - AO22x2_ASAP7_75t_SL, A1 to Y, 3.1 fF
+     - 29.4
+   * - Wire, 15 um
+     - 0.9
+   * - Arrival at D
+     - 153.7
+   * - Required time, 1111 less 35 uncertainty and 19.4 setup
+     - 1056.6
+   * - Slack at SS
+     - +902.9
+
+The wires themselves add only a few ps. Their main cost is the load that
+they put on each driver, and the same path with no wire arrives at
+113.5 ps. With RVT x1 gates (NAND2x1_ASAP7_75t_R and AO22x1_ASAP7_75t_R) it
+arrives at 201.5 ps, 48 ps later, which is why the spares are SLVT x2. A
+spare NAND2x2 put 15 um away into an existing connection between two
+flip-flops adds 57 ps (66.6 ps from QN straight to D, 123.5 ps through the
+gate). A fix on spares therefore fits on a path with about 60 ps of slack
+at SS, while the design's worst path at SS has +6.1 ps (run
+``signoff-1.2``).
 
 13 Verification
 ===============
@@ -1065,10 +1378,10 @@ model. It is selected by a plusarg, and each run is named below by its value.
 
 Each counterexample found by the models in Protocol models is a case in
 ``test=forward``, ``test=errors`` or ``test=config``. Every run passes on the
-RTL, and on the synthesized and the routed netlists from three random
-starts and from all ones (``signoff`` gate-level check, run
-``signoff-eco2``).
-The table below gives the figures that the RTL runs print.
+RTL (run ``function-1.3``), and on release 1.1's synthesized and routed
+netlists from three random starts and from all ones (``signoff`` gate-level
+check, run ``signoff-eco2``). The table below gives the figures that the RTL
+runs print (run ``function-1.3``).
 
 .. list-table::
    :header-rows: 1
@@ -1111,8 +1424,17 @@ The project's own scripts measure what ``signoff`` does not, as listed below.
        ``egr_link_up``, ``egr_first``, ``egr_last`` or ``egr_kind`` is
        unknown afterwards, through idle cycles and configuration reads
    * - Floorplan target script
-     - Utilization of the placed scan netlist on the L, keep-outs, pin
-       sides, macro orientation, chains and routing layers
+     - Die and core against the fixed outline, utilization of the placed
+       scan netlist on the L, keep-outs, pin sides, macro orientation,
+       chains and routing layers
+   * - Spare check
+     - Every spare of the stage's report in the final database with its
+       master, place, orientation, placement status and dont_touch, gate
+       inputs on the group's tie net and outputs open, spare flip-flops
+       with D tied, CLK from ``clk`` through buffers only, SE from
+       ``scan_en``, SI and QN in the chains, die and core, and the worst
+       distance from any row site to its nearest group centre, at most
+       15 um
    * - Skew and insertion
      - Clock arrival (minimum, mean, maximum) and skew at the ingress port
        registers, the egress output registers, the credit and link-up
@@ -1133,17 +1455,18 @@ Each script fails on a missing input, a crash or an unread report.
 13.3 Coverage and mutants
 -------------------------
 
-The twelve runs reach 99.7% of the RTL's lines and 99.6% of its branches.
+The twelve runs reach 99.7% of the RTL's lines and 99.6% of its branches
+(run ``function-1.3``, on the RTL at its freeze).
 The one branch not reached is the rounding of an FP16 sum up to the smallest
 normal, which legal inputs cannot produce because sums of FP16 elements are
 multiples of 2^-24.
 
 Of the drawn mutants, the bench catches 29 of 30 over all modules and 17 of
 20 in control logic, after three control mutants were proved equivalent and
-redrawn (mutation check of the full sign-off run ``eco-closure`` in the run
-table, on the RTL that is still frozen). The four survivors of the default draw are
-listed below. No test at the ports can catch them, so they stand as known
-misses rather than as gaps that a test could close.
+redrawn (mutation check of run ``function-1.3``, on the RTL at its freeze).
+The four survivors of the default draw are listed below. No test at the
+ports can catch them, so they stand as known misses rather than as gaps that
+a test could close.
 
 .. list-table::
    :header-rows: 1
