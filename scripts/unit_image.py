@@ -736,7 +736,7 @@ def eco_picture(design, sizes, classes, units, start_names, width, source):
 
 def spare_picture(design, sizes, classes, units, width, source):
     """Spare cell groups over the placed cells."""
-    picture = Picture(design, width)
+    picture = Picture(design, width, legend_px=250)
     draw_frame(picture)
 
     groups = defaultdict(list)
@@ -844,8 +844,11 @@ def main():
         print(f"unit_image: {added} cells added by the ECO, {flops} of them flip-flops")
 
     values = sorted(value for row in density for value in row if value > 0)
-    print(f"unit_image: density median {values[len(values) // 2]:.1%}, "
-          f"95th {values[int(0.95 * len(values))]:.1%}, peak {values[-1]:.1%}")
+    if values:
+        print(f"unit_image: density median {values[len(values) // 2]:.1%}, "
+              f"95th {values[int(0.95 * len(values))]:.1%}, peak {values[-1]:.1%}")
+    else:
+        print("unit_image: no routed wires")
     for path in sorted(arguments.out_folder.glob("*.png")):
         print(f"unit_image: wrote {path} ({path.stat().st_size // 1024} kB)")
 

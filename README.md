@@ -388,7 +388,6 @@ Release 1.1 and in `runs/signoff-eco2.rst`.
 | `model/reference/` | bit-exact reference model and the bench case generator |
 | `model/protocol/` | Murphi models of the group table and the pipeline |
 | `tests/cases/` | generated stimulus and expected streams |
-| `eco/` | release 1.2's RTL and bench patches, its cases and its make rules |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | OpenROAD-flow-scripts settings and the project's Tcl hooks |
 | `scripts/` | the project's own checks, the hand-off views and the pictures |
@@ -405,12 +404,10 @@ larger disk.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: case generator check, `signoff` lock, design, bench, coverage and mutants of release 1.1 and of release 1.2's patched copy, and the flow through global placement with its checks (about 10 minutes) |
-| `make place` | synthesis, floorplan, scan swap, placement and stitching |
-| `make signoff` | release 1.1: every stage to GDS and the sign-off ECO, the full `signoff run` and the own checks; then release 1.2: the ECO, its `signoff run`, own checks and `make views` |
-| `make release-signoff` | release 1.2 alone from an existing release 1.1 database: the patched copy, its synthesis, the ECO (`make release-eco`), sign-off, own checks and views |
-| `make release-bench` | the release 1.2 bench on the patched copy |
-| `make views` | hand-off views of release 1.2's ECO database into `build/views/`, each read back (about 6 minutes). `VIEWS_RESULTS=build/flow/results/asap7/coloane_red/eco` gives release 1.1's, and `VIEWS_OUT` another output folder |
+| `make ci` | the test command: case generator check, `signoff` lock, design, bench, coverage and mutants, and the flow through global placement with its checks (about 10 minutes) |
+| `make place` | synthesis, floorplan, scan swap, placement with the spare cells, and stitching |
+| `make signoff` | every stage to GDS and the sign-off ECO, the full `signoff run`, the own checks and `make views` |
+| `make views` | hand-off views of the sign-off ECO database into `build/views/`, each read back (about 6 minutes); `VIEWS_RESULTS` and `VIEWS_OUT` select another database and output folder |
 | `make own-checks` | the project's own scripts (`CHECKS_RESULTS` selects the database folder, `CHECKS_WORK` the output folder, `CHECKS_DESIGN` the RTL of the reset run) |
 | `make router-markers` | classes of the ECO router's last markers, each checked again on the written database (about 8 minutes, 7 GB) |
 | `make bench` | the testbench runs through `signoff` |
