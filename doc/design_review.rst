@@ -367,7 +367,8 @@ the bench on the folded RTL.
        contribution to group 0x11, on the RTL and in sign-off's gate-level
        runs
      - Passes on the RTL (run ``function-1.3``: design 14 of 14, bench 15
-       of 15). Gate-level runs pending in run ``signoff-1.3``
+       of 15) and in sign-off's gate-level runs of the routed netlist (run
+       ``signoff-1.3``, 24 of 24)
    * - E2
      - With an expected count of 2, group G allocates from source 0, a
        release of G discards it, and G's source 1 opens a new instance
@@ -383,7 +384,8 @@ the bench on the folded RTL.
        another group leaving as kind 1 and ``OPEN_GROUPS`` reading 1, on
        the RTL and in sign-off's gate-level runs
      - Passes on the RTL (run ``function-1.3``: design 14 of 14, bench 15
-       of 15). Gate-level runs pending in run ``signoff-1.3``
+       of 15) and in sign-off's gate-level runs of the routed netlist (run
+       ``signoff-1.3``, 24 of 24)
 
 6 Release 1.3 findings
 ======================
@@ -392,8 +394,8 @@ Release 1.3 folds the ``RELEASE`` register into the RTL and places spare
 cells, so that release 1.4 can be a metal-only change (Coloane-RED
 specification, sections 8.1 and 8.4). The table below gives the findings S1
 to S5 on this base, each with its fix and the check or run that covers it.
-Their status will be filled from the release run ``signoff-1.3``, which has
-not been made yet.
+The status is that of the release run ``signoff-1.3`` at commit
+``0ecc476`` and of the spare check on its final database.
 
 .. list-table::
    :header-rows: 1
@@ -414,7 +416,9 @@ not been made yet.
        flip-flops are placed firm and left free (Coloane-RED
        specification, section 8.4)
      - Record of the first run through the clock tree with spares
-     - Open, run ``signoff-1.3`` pending
+     - Passes. The tree was built and the chains stitched again with the
+       132 spare flip-flops free, without ODB-0370, in runs ``spare-place``
+       and ``signoff-1.3``, and no spare flip-flop was resized
    * - S2
      - The outline was sized again from each synthesis. For the RTL with
        the ``RELEASE`` register its height rounds one row step lower, to
@@ -427,7 +431,8 @@ not been made yet.
        8.1)
      - Floorplan target script (``scripts/check_floorplan.tcl``, die and
        core lines), the spare check and sign-off's die-area goal
-     - Open, run ``signoff-1.3`` pending
+     - Passes (run ``signoff-1.3``: die 219.456 um by 137.160 um, core as
+       fixed, 30,100.6 um2)
    * - S3
      - A grid of 45 groups (10 by 6, steps of 21.5 um by 22.1 um) leaves
        row sites 16.66 um from the nearest group, and one of 62 groups
@@ -436,7 +441,7 @@ not been made yet.
      - A 12 by 7 grid with steps of about 18 to 19 um, 66 groups
        (Coloane-RED specification, sections 8.4 and 12.7)
      - Spare check, worst distance on the final database
-     - Open, run ``signoff-1.3`` pending
+     - Passes, 14.886 um at every row site (run ``signoff-1.3``)
    * - S4
      - A spare flip-flop on the nearest clock gate loads only while that
        gate's enable is set, so it can hold only a bit of that gate's
@@ -448,7 +453,8 @@ not been made yet.
        section 8.4)
      - Spare check (clock net), gated share and idle ratio of the release
        run
-     - Open, run ``signoff-1.3`` pending
+     - Passes (run ``signoff-1.3``: every spare flip-flop clocked from
+       ``clk`` through buffers only, 96.41% gated, idle 9.99%)
    * - S5
      - A metal-only change cannot resize a cell, swap its flavour or add a
        buffer, so a slow spare leaves a setup miss that the fix cannot
@@ -458,4 +464,5 @@ not been made yet.
        specification, section 8.4)
      - Spare check (masters), and the 15 um path estimate of Coloane-RED
        specification, section 12.7 (+902.9 ps at SS)
-     - Open, run ``signoff-1.3`` pending
+     - Passes (run ``signoff-1.3``: every spare gate SLVT x2, the
+       buffer x4)

@@ -13,21 +13,22 @@ replicator of the same port is placed in the notch of the L, next to the
 egress pins. The ports, link protocols and registers are specified in
 Coloane-RED interface, and the design in Coloane-RED specification.
 
-Release 1.2 adds the ``RELEASE`` register (section 7) by an ECO on release
-1.1's signed-off database. The ECO added 14 scan flip-flops and 380 other
-cells (357 patch cells, 4 repair buffers and 19 buffers on new scan links),
-and no cell of release 1.1 was removed, resized or moved. The figures of
-this datasheet come from release 1.2's release run ``signoff-1.2``.
+Release 1.3 is a new base for the block. The ``RELEASE`` register (0x11,
+section 7) is part of the RTL, and the flow places 66 groups of spare cells
+(section 9), so that release 1.4 can be a functional change of the metal
+layers only. The figures of this datasheet come from release 1.3's release
+run ``signoff-1.3``.
 
-Run ``signoff-1.2`` was built from an empty ``build/`` at commit
-``65b5604``. It builds and signs off release 1.1's database again, then
-runs the ECO on it. The ECO's final database is
-``build/flow/results/asap7/coloane_red/release/6_final.odb`` (SHA-256
-``cb5f9c86``), and ``make views`` built the views from it into
-``build/views/``. Sign-off gives SIGNOFF PASS on this database, and on it
-again with ``--release`` and the locked limits compared (section 10).
-Unless a table names another run, the figures of this datasheet come from
-that database and those views.
+Run ``signoff-1.3`` was built from an empty ``build/`` at commit
+``0ecc476`` by ``make signoff SIGNOFF_ARGS=--record``. It runs every stage
+to GDS and the sign-off ECO, sign-off, the own checks and ``make views``.
+The final database is
+``build/flow/results/asap7/coloane_red/eco/6_final.odb`` (SHA-256
+``7fadb4ba``), and ``make views`` built the views from it into
+``build/views/``. Sign-off gives SIGNOFF PASS on this database
+(section 11), and every own check of the run passes. Unless a table names
+another run, the figures of this datasheet come from that database and
+those views.
 
 2 Hand-off views
 ================
@@ -35,15 +36,15 @@ that database and those views.
 ``make views`` builds the views below from the final database and reads
 each one back with the tool that consumes it. A view that cannot be built
 or read stops the target with a non-zero status. The target takes about
-6 minutes when every view is built anew (340 s on the database above), one
+6 minutes when every view is built anew (292 s on the database above), one
 tool session at a time on four threads. ``VIEWS_DB``, ``VIEWS_GDS`` and
 ``VIEWS_OUT`` select the database, its GDS and the output folder. The
-database and GDS default to the ``release`` results folder, so a new
-database there is taken as it is, and ``VIEWS_RESULTS`` set to the ``eco``
-results folder gives release 1.1's views.
+database and GDS default to the final database of the sign-off ECO in the
+``eco`` results folder, and ``VIEWS_RESULTS`` selects another results
+folder.
 
 The table below lists the views with what the read-back found on the
-database above.
+database above (run ``signoff-1.3``).
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +72,7 @@ database above.
        323 setup, 322 hold and 325 clock-to-output arcs, clock tree paths
    * - Netlist
      - ``coloane_red.v``, ``coloane_red_physical.v``
-     - Verilog without (60,940 instances) and with (141,137 instances)
+     - Verilog without (61,384 instances) and with (140,507 instances)
        the fillers, decaps and taps
      - OpenSTA for the first, OpenROAD with the kit's LEF for the second,
        instances and ports against the database
@@ -97,33 +98,34 @@ are one extraction under three names, and RC does not change with the
 corner. Only the cell libraries differ between corners. The technology LEF
 gives the cut layers no resistance, so the extraction takes the kit's
 per-cut figures instead: 17.2 ohm for V1 to V3, 11.8 ohm for V4 and V5,
-8.2 ohm for V6 and V7, and 6.3 ohm for V8. The 72 drivers whose nets
-nothing reads carry no parasitics. Of these, 44 are unused read-data
-outputs of the two group-table macros (``table_unit``), and 28 are
-inverters on ``ingress.port_group`` whose loads release 1.2's ECO moved to
-its own nets.
+8.2 ohm for V6 and V7, and 6.3 ohm for V8. The 836 drivers whose nets
+nothing reads carry no parasitics. Of these, 792 are the open outputs of
+the spare gates (section 9), and 44 are unused read-data outputs of the two
+group-table macros (``table_unit``).
 
 The project's constraints source a helper that sets every port delay from
 the register nearest the mean clock arrival. The hand-off SDC is those
 constraints read in OpenROAD on the final database with the SPEF of all
 three corners, and written again. No ``source`` and no helper command is
 left, and the target fails if one is. Every port delay names the clock pin
-of ``rounding.out_row[118]$_DFF_P_`` as its reference pin, the register
+of ``ingress.slot[1].beat[79]$_DFF_P_`` as its reference pin, the register
 nearest the mean at SS, TT and FF at once. Sign-off picks one register for
 each corner, so its figures can differ slightly from the hand-off SDC's. On
-this database both give a setup WNS of +6.1 ps at SS and a hold WNS of
-+2.7 ps at FF. The file states its units (ps, fF), and its driving cells
-and loads are the block's assumptions about the top.
+this database sign-off gives a setup WNS of +6.8 ps at SS and the hand-off
+SDC +6.7 ps, and both give a hold WNS of +2.3 ps at FF. The file states its
+units (ps, fF), and its driving cells and loads are the block's assumptions
+about the top.
 
 The kit's clock gates make the fall arc from CLK to GCLK conditional on
 ``(ENA) + (!ENA * SE)``. With the library files as shipped, OpenSTA passes
 the clock through every gate while ``scan_en`` is free or held at 0, and
-through none of them once ``scan_en`` is held at 1, when only the 308
-ungated registers get a clock arrival. The hand-off SDC holds ``scan_en``
-at 0 in ``func`` and leaves it free in ``shift``, so it times both modes
-with the stock libraries. Every session of ``make views`` still reads the
-kit's sequential libraries without that condition, and a top that holds
-``scan_en`` at 1 in shift needs the same change.
+through none of them once ``scan_en`` is held at 1, when only the 440
+ungated registers get a clock arrival (308 of the design and the 132 spare
+flip-flops). The hand-off SDC holds ``scan_en`` at 0 in ``func`` and leaves
+it free in ``shift``, so it times both modes with the stock libraries.
+Every session of ``make views`` still reads the kit's sequential libraries
+without that condition, and a top that holds ``scan_en`` at 1 in shift
+needs the same change.
 
 The Liberty models are written from ``coloane_red.v``, the SPEF of the
 corner and the ``func`` hand-off SDC less its ``set_driving_cell`` lines,
@@ -140,7 +142,7 @@ every corner.
 
 The bounding box is W by H with W = 1.6 H, and the north-east quarter is
 removed for the replicator. The table below gives the shape, from the
-abstract and the database.
+abstract and the database of run ``signoff-1.3``.
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +184,7 @@ routing track. Positions are pin centres in um from the south-west corner,
 y on the west and notch edges and x on the south edge. On the notch edge
 the egress pins alternate between M4 and M6. The table is written by
 ``scripts/views/check_lef.tcl`` from the abstract and the database, as
-``build/views/pins.rst``.
+``build/views/pins.rst`` (run ``signoff-1.3``).
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +353,7 @@ the egress pins alternate between M4 and M6. The table is written by
      - 96.876
      - 105.420
 
-The supply pins are given in section 9.1.
+The supply pins are given in section 10.1.
 
 5 Port timing
 =============
@@ -433,7 +435,7 @@ tree is built of BUFx12f buffers alone and carries no dummy loads. The table
 below gives the clock arrival at the registers from the edge at ``clk``,
 each arrival midway between the early and the late path. SS and FF come
 from the project's clock report on the final database with its SPEF, in the
-own checks of run ``signoff-1.2``. The mean at TT comes from the hand-off
+own checks of run ``signoff-1.3``. The mean at TT comes from the hand-off
 SDC session of ``make views`` on the same database, and the distance of the
 farthest port register from the mean from sign-off's clock check of that
 run.
@@ -446,62 +448,63 @@ run.
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - All 12,124, mean
-     - 363.5
-     - 265.2
-     - 211.7
-   * - All 12,124, lowest to highest
-     - 340.9 to 402.1
+   * - All 12,256, mean
+     - 338.1
+     - 247.5
+     - 198.1
+   * - All 12,256, lowest to highest
+     - 315.2 to 365.7
      - not measured
-     - 195.0 to 244.4
+     - 181.2 to 222.8
    * - Ingress port registers (304), mean and spread
-     - 354.5, 16.5
+     - 342.8, 32.0
      - not measured
-     - 217.7, 17.0
+     - 210.9, 33.3
    * - Egress port registers (306), mean and spread
-     - 376.5, 21.5
+     - 337.4, 16.3
      - not measured
-     - 220.9, 17.8
+     - 196.4, 13.3
    * - Credit and link-up registers (2), mean and spread
-     - 347.9, 6.8
+     - 325.9, 13.7
      - not measured
-     - 206.4, 12.7
+     - 190.4, 9.5
    * - All port registers, lowest to highest
-     - 344.5 to 386.1
+     - 318.1 to 350.1
      - not measured
-     - 200.1 to 229.4
+     - 185.7 to 219.1
    * - Port registers, farthest from the mean (sign-off)
-     - 22.6
-     - 19.4
+     - 20.0
      - 17.7
+     - 20.9
    * - SRAM macro clock pins (20), mean
-     - 313.5
+     - 303.7
      - not measured
-     - 179.9
+     - 176.3
 
 In shift every register counts as a port register, since ``scan_en``
-reaches its SE pin, and the farthest lies 38.6 ps from the mean at SS in
+reaches its SE pin, and the farthest lies 27.6 ps from the mean at SS in
 sign-off. The top balances its clock tree against the mean of all
-registers, since every budget counts from it. The Liberty models carry the insertion delay
-as clock tree paths without derates, over both edges and all clock pins,
-from 226.1 to 390.3 ps at SS, 170.4 to 299.8 ps at TT and 137.5 to 249.2 ps
-at FF.
+registers, since every budget counts from it. The Liberty models carry the
+insertion delay as clock tree paths without derates, over both edges and
+all clock pins, from 240.9 to 351.8 ps at SS, 183.3 to 272.2 ps at TT and
+149.2 to 227.9 ps at FF.
 
 5.3 Hold at the ports
 ---------------------
 
 By the budgets above, an input may change no earlier than the block's mean
-clock arrival after the edge at ``clk`` (363.5 ps at SS, 265.2 ps at TT,
-211.7 ps at FF), and the block's 8 ps hold uncertainty comes on top. Each
+clock arrival after the edge at ``clk`` (338.1 ps at SS, 247.5 ps at TT,
+198.1 ps at FF), and the block's 8 ps hold uncertainty comes on top. Each
 output likewise holds its value until at least that time, which sign-off
 checks against the ``-min 0`` budget at every corner. The top must meet
 these figures at the pins, net of its own clock skew to the block.
 
 The Liberty models give what the registers need in fact. The table below
 gives the setup and hold of each input group against the edge at ``clk``,
-the worst over its bits and both edges, from the models of ``make views``.
-Every hold lies below the mean arrival of its corner, by 52.9 ps at the
-least (``scan_in`` at FF), so an input that keeps to the budget meets it.
+the worst over its bits and both edges, from the models of ``make views``
+(run ``signoff-1.3``).
+Every hold lies below the mean arrival of its corner, by 43.2 ps at the
+least (``egr_ready`` at FF), so an input that keeps to the budget meets it.
 
 .. list-table::
    :header-rows: 1
@@ -515,87 +518,88 @@ least (``scan_in`` at FF), so an input that keeps to the budget meets it.
      - Setup FF
      - Hold FF
    * - ``ing_valid``
-     - -133.2
-     - 188.2
-     - -118.1
-     - 155.6
-     - -108.4
-     - 138.5
-   * - ``ing_first``
-     - -145.1
-     - 188.2
-     - -125.7
-     - 154.2
-     - -113.3
-     - 139.0
-   * - ``ing_type``
-     - -164.5
-     - 206.2
-     - -139.5
-     - 168.7
-     - -123.0
-     - 149.4
-   * - ``ing_format``
-     - -158.7
-     - 206.8
-     - -134.7
-     - 169.1
+     - -178.1
+     - 231.7
+     - -141.2
+     - 177.0
      - -119.2
-     - 149.4
+     - 147.5
+   * - ``ing_first``
+     - -175.2
+     - 224.3
+     - -139.7
+     - 169.8
+     - -118.3
+     - 143.1
+   * - ``ing_type``
+     - -118.6
+     - 170.1
+     - -114.7
+     - 149.5
+     - -109.0
+     - 138.2
+   * - ``ing_format``
+     - -119.9
+     - 174.2
+     - -116.6
+     - 151.4
+     - -111.4
+     - 141.3
    * - ``ing_count``
-     - -123.9
-     - 199.1
-     - -113.6
-     - 163.5
-     - -104.8
-     - 146.3
-   * - ``ing_source``
-     - -124.2
-     - 184.3
-     - -114.2
+     - -120.3
+     - 179.9
+     - -116.7
      - 155.8
-     - -105.9
-     - 140.9
+     - -111.0
+     - 143.2
+   * - ``ing_source``
+     - -119.6
+     - 179.1
+     - -116.1
+     - 155.4
+     - -110.6
+     - 143.1
    * - ``ing_group``
-     - -131.3
-     - 205.0
-     - -120.0
-     - 168.5
-     - -109.8
-     - 148.5
-   * - ``ing_data``
-     - -90.1
-     - 202.8
-     - -93.3
-     - 170.7
-     - -92.1
-     - 153.1
-   * - ``egr_ready``
-     - 161.2
-     - 214.0
-     - 129.0
-     - 170.5
-     - 110.3
+     - -100.0
+     - 183.1
+     - -102.0
+     - 158.1
+     - -100.0
      - 145.5
+   * - ``ing_data``
+     - -90.2
+     - 197.6
+     - -94.6
+     - 165.4
+     - -95.1
+     - 147.5
+   * - ``egr_ready``
+     - 160.8
+     - 242.8
+     - 133.9
+     - 186.6
+     - 127.3
+     - 154.9
    * - ``scan_in``
-     - -134.0
-     - 270.1
-     - -121.3
-     - 196.7
-     - -110.5
-     - 158.8
+     - -2.6
+     - 251.6
+     - -28.8
+     - 185.3
+     - -42.1
+     - 151.9
    * - ``rst_n``
-     - -250.1
+     - -247.0
      - none
-     - -196.5
+     - -191.6
      - none
-     - -165.3
+     - -159.3
      - none
 
 Figures are in ps. The models hold only the late clock-to-output, so a hold
 check at the top on an output of the model is optimistic, and the budget
 above applies instead. The table below gives the late clock-to-output of
-each output group with 5 fF, the worst over its bits, for the top's setup.
+each output group with 5 fF, the worst over its bits, for the top's setup
+(run ``signoff-1.3``).
 
 .. list-table::
    :header-rows: 1
@@ -606,38 +610,38 @@ each output group with 5 fF, the worst over its bits, for the top's setup.
      - TT (ps)
      - FF (ps)
    * - ``ing_credit``
-     - 568.0
-     - 412.1
-     - 326.6
+     - 535.5
+     - 387.8
+     - 307.8
    * - ``ing_link_up``
-     - 752.4
-     - 539.4
-     - 414.8
+     - 755.6
+     - 535.1
+     - 405.6
    * - ``egr_valid``
-     - 576.2
-     - 415.1
-     - 324.7
+     - 580.7
+     - 416.9
+     - 325.1
    * - ``egr_first``, ``egr_last``
-     - 648.1
-     - 458.5
-     - 349.7
+     - 508.0
+     - 364.2
+     - 284.2
    * - ``egr_kind``, ``egr_format``, ``egr_count``, ``egr_source``,
        ``egr_group``
-     - 551.5
-     - 398.9
-     - 314.4
+     - 532.3
+     - 379.5
+     - 295.1
    * - ``egr_data``
-     - 601.2
-     - 427.8
-     - 332.3
+     - 600.2
+     - 418.1
+     - 320.7
    * - ``egr_link_up``
-     - 692.7
-     - 492.7
-     - 375.7
+     - 684.0
+     - 479.0
+     - 359.7
    * - ``scan_out``
-     - 717.1
-     - 525.7
-     - 417.0
+     - 699.2
+     - 506.3
+     - 397.6
 
 5.4 Model against the netlist
 -----------------------------
@@ -645,7 +649,7 @@ each output group with 5 fF, the worst over its bits, for the top's setup.
 ``make views`` times one port path on the Liberty model at SS and in full
 STA of the netlist with its SPEF, under the clock, uncertainty, case
 analysis and 500 ps input delay of the hand-off SDC, counted from the edge
-at ``clk`` in both. The table below gives the result.
+at ``clk`` in both. The table below gives the result (run ``signoff-1.3``).
 
 .. list-table::
    :header-rows: 1
@@ -655,23 +659,25 @@ at ``clk`` in both. The table below gives the result.
      - Setup slack (ps)
      - Endpoint
    * - Liberty model
-     - 414.828
+     - 415.230
      - ``egr_ready`` of the block
    * - Netlist with SPEF
-     - 414.828
-     - ``egress.egr_data[73]$_DFFE_PP_/D``
+     - 415.230
+     - ``egress.egr_data[26]$_DFFE_PP_/D``
    * - Difference
      - 0.000
      -
    * - Netlist with the hand-off SDC
-     - 6.081
-     - ``egress.egr_data[73]$_DFFE_PP_/D``
+     - 6.728
+     - ``egress.egr_data[25]$_DFFE_PP_/D``
 
 Under the hand-off SDC the input delay counts from the reference register,
-whose clock arrives 393.3 ps after the edge with the late derate, and the
-5% derates and the driving cell take the other 15.4 ps. This port is the
-tightest input of the block at SS (section 10). The model carries no derate, so the
-top's own derates must cover the block's paths too.
+whose clock arrives 367.5 ps after the edge with the late derate. The 5%
+derates, the driving cells of ``egr_ready`` and ``clk`` and the move to the
+neighbouring endpoint ``egress.egr_data[25]`` take the other 41.0 ps. This
+port is the tightest input of the block at SS (section 11). The model
+carries no derate, so the top's own derates must cover the block's paths
+too.
 
 6 Reset
 =======
@@ -733,12 +739,11 @@ A write of ``FLUSH`` discards all open groups. It is meant for recovery and
 may be sent only when no contribution of an open group is still on its way
 (Coloane-RED interface, section 6.4).
 
-From release 1.2 a write of ``RELEASE`` (0x11) with a group ID in
-``ing_data[31:0]`` discards that one group if it is open, and changes
-nothing otherwise. It produces no egress beat, and a hit lowers
-``OPEN_GROUPS`` by one. The rule of ``FLUSH`` applies to the released group:
-no contribution of it may be staged or on its way (Coloane-RED interface,
-section 4.3). Release 1.1 ignores the write.
+A write of ``RELEASE`` (0x11) with a group ID in ``ing_data[31:0]``
+discards that one group if it is open, and changes nothing otherwise. It
+produces no egress beat, and a hit lowers ``OPEN_GROUPS`` by one. The rule
+of ``FLUSH`` applies to the released group. No contribution of it may be
+staged or on its way (Coloane-RED interface, section 4.3).
 
 8 Scan
 ======
@@ -746,7 +751,7 @@ section 4.3). Release 1.1 ignores the write.
 Scan is full, with 16 chains whose ports sit on the south edge. The table
 below gives the figures for the switch top's scan controller. The chain
 lengths come from the project's scan shift simulation on the final database
-(run ``signoff-1.2``).
+(run ``signoff-1.3``).
 
 .. list-table::
    :header-rows: 1
@@ -755,44 +760,182 @@ lengths come from the project's scan shift simulation on the final database
    * - Item
      - Figure
    * - Scan flip-flops
-     - 12,124, all in chains
+     - 12,256, all in chains, the 132 spare flip-flops included
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - One pair for each chain
    * - Chain length
-     - 757 cells on chains 0, 8, 14 and 15, 758 on the other 12
+     - 766 cells on each of the 16 chains
    * - Data at ``scan_out``
-     - Inverted on chains 0, 8, 14 and 15, as shifted in on the other 12
+     - As shifted in, on every chain
    * - Shift clock
      - 100 MHz on ``clk`` (10000 ps)
    * - Full load
-     - 758 cycles, 7.58 us
+     - 766 cycles, 7.66 us
    * - Port budgets in shift
      - 3000 ps in and out, from the mean clock arrival
    * - ``scan_en``
      - 1 in shift, 0 in function mode
 
-Release 1.2's ECO added one scan flip-flop to each of 14 chains, all but
-chains 14 and 15.
+The 132 spare flip-flops of section 9 are in the chains like every other
+scan flip-flop.
 
 All clock gates are open while ``scan_en`` is high. Each scan flip-flop
 (SDFH) drives the chain from its inverting output, so the data is inverted
 on chains of odd length.
 
 The shift mode times ``scan_en`` as an input with the shift budgets, to all
-12,262 SE pins (12,124 scan flip-flops and 138 clock gates). In sign-off its
-worst setup slack is +6372.9 ps at SS, to ``rounding.row_gate.icg/SE``, and
-every hold check of the shift mode passes. On the hand-off views its worst
-hold slack is +26.7 ps at SS and +12.4 ps at FF. ``scan_en`` may therefore
-change while ``clk`` runs at the shift clock, within the 3000 ps budgets.
-The function mode holds ``scan_en`` at 0, so no change of ``scan_en`` is
-timed against the 1111 ps clock, and a capture at speed is outside what was
-timed.
+12,394 SE pins (12,256 scan flip-flops and 138 clock gates). In sign-off its
+worst setup slack is +6365.1 ps at SS, to
+``lane[7].adder.stage_a_sum_larger$_DFF_P_/SE``, and every hold check of
+the shift mode passes. On the hand-off views its worst hold slack is
++32.4 ps at SS and +17.6 ps at FF. ``scan_en`` may therefore change while
+``clk`` runs at the shift clock, within the 3000 ps budgets. The function
+mode holds ``scan_en`` at 0, so no change of ``scan_en`` is timed against
+the 1111 ps clock, and a capture at speed is outside what was timed.
 
-9 Power
-=======
+9 Spare cells
+=============
 
-9.1 Supply pins and bumps
--------------------------
+The block holds 990 spare cells in 66 groups, so that a later fix can be
+made as a change of the metal and via layers only. The flow places them
+after global placement, and they keep their places through the rest of the
+flow. Coloane-RED specification gives their rules in section 8.4 and
+derives their grid in section 12.7.
+
+9.1 Cells
+---------
+
+Every group holds the same cells. The table below gives them for one group
+and for the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - Kind
+     - Master
+     - In a group
+     - In the block
+   * - Scan flip-flop
+     - SDFHx1_ASAP7_75t_L
+     - 2
+     - 132
+   * - NAND2
+     - NAND2x2_ASAP7_75t_SL
+     - 2
+     - 132
+   * - NOR2
+     - NOR2x2_ASAP7_75t_SL
+     - 2
+     - 132
+   * - XNOR2
+     - XNOR2x2_ASAP7_75t_SL
+     - 1
+     - 66
+   * - Inverter
+     - INVx2_ASAP7_75t_SL
+     - 2
+     - 132
+   * - Buffer
+     - BUFx4_ASAP7_75t_SL
+     - 1
+     - 66
+   * - AND2
+     - AND2x2_ASAP7_75t_SL
+     - 1
+     - 66
+   * - OR2
+     - OR2x2_ASAP7_75t_SL
+     - 1
+     - 66
+   * - AO22
+     - AO22x2_ASAP7_75t_SL
+     - 1
+     - 66
+   * - OA21
+     - OA21x2_ASAP7_75t_SL
+     - 1
+     - 66
+   * - Tie low
+     - TIELOx1_ASAP7_75t_SL
+     - 1
+     - 66
+   * - All
+     -
+     - 15
+     - 990
+
+A spare is named ``spare_gNN_<kind>_<n>`` after its group and kind, for
+example ``spare_g17_nand2_1``. Every input of a spare gate is tied low by
+the tie cell of its group, on the net ``spare_gNN_tielo``, and every gate
+output is left open. The gates and tie cells are fixed in place and marked
+dont_touch, so that no repair step of the flow resizes, moves or removes
+them.
+
+The spare flip-flops are clocked from the ungated register clock, which
+reaches its registers through no clock gate, so that a later fix can give a
+new register bit any enable through a spare AO22. Each has its SE pin on
+``scan_en`` and its D pin tied low, and each is stitched into the scan
+chains between the two flip-flops of a chain nearest to it, never at the
+end of a chain. The chains therefore hold 766 cells each (section 8),
+against 757 and 758 in release 1.2 (run ``signoff-1.2``).
+
+9.2 Placement
+-------------
+
+The groups stand on a regular grid over the core's bounding box, with 12 by
+7 grid cells of 17.928 um by 18.977 um and a group at the centre of each
+cell. The 18 grid points inside the notch have no group, so 66 of the 84
+points hold one. A group whose point falls on a macro or its halo stands at
+the nearest free sites. The flip-flops of a group sit in the row of its
+grid point, the NAND, NOR and XNOR gates in the row above and the other
+cells in the row below.
+
+Every row site of the L lies within 15 um of the centre of a group. The
+table below gives the worst site in run ``signoff-1.3``. The spare check
+(Coloane-RED specification, section 13.2) is not among the own checks at
+commit ``0ecc476``, and it was run on the final database of the run after
+the run had ended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Measured by
+     - Worst distance
+     - Worst site (um)
+   * - Spare stage of the flow, every fifth site
+     - 14.80 um
+     - (71.47, 115.97)
+   * - Spare check on the final database, all 1,215,442 sites
+     - 14.89 um
+     - (71.36, 115.97)
+
+The worst site lies just east of the fourth macro of bank 0. On the final
+database the spare check finds all 990 spares at the places, masters and
+orientations of the spare stage, with the ties and connections of
+section 9.1.
+
+9.3 What the top sees
+---------------------
+
+The spare cells add no port and no pin. They lie inside the outline of
+section 3, and the abstract does not show them. The outline, the signal
+pins of section 4 and the supply pins of section 10.1 are those of
+release 1.2.
+
+A later metal-only change, release 1.4, is made by connecting spare cells
+on the metal and via layers. It keeps every cell and its place, the LEF
+abstract, and every pin and its place. The top's floorplan and its pin
+access therefore stay as they are for release 1.4. The netlist, the SPEF,
+the Liberty models and the GDS change with the wiring, and the top must
+read those of release 1.4 again.
+
+10 Power
+========
+
+10.1 Supply pins and bumps
+--------------------------
 
 The block's supply pins are its M9 straps, 20 for VDD and 20 for VSS. They
 run north to south, 1.6 um wide, on a 10.8 um pitch for each rail, with
@@ -827,13 +970,13 @@ The top must place the block so that a VDD pad centre falls at (20 um,
 20 um) from its south-west corner, modulo 40 um. At another offset the IR
 analysis must be run again with feed points under the real pads.
 
-9.2 IR drop
------------
+10.2 IR drop
+------------
 
 The static IR drop is held within 3% per rail at TT (0.7 V), with the
-workload's power of 97.2 mW, of which 75.0 mW is the macro estimate. The
+workload's power of 97.5 mW, of which 75.0 mW is the macro estimate. The
 table below gives sign-off's figures on the final database (run
-``signoff-1.2``).
+``signoff-1.3``).
 
 .. list-table::
    :header-rows: 1
@@ -845,7 +988,7 @@ table below gives sign-off's figures on the final database (run
      - Worst point
    * - VDD
      - 2.42%, 16.9 mV
-     - 80%
+     - 81%
      - ``bank_0.macro[0].ram.macro`` (6.34, 118.32)
    * - VSS
      - 1.64%, 11.5 mV
@@ -857,14 +1000,15 @@ so the switch top must hold its own part within its share of the chip's
 budget. Coloane-RED specification, section 9, estimates the macros at
 3.0 mW for each 128x64 macro and 1.5 mW for each 64x64 macro, 27 mW in all.
 
-9.3 Power figures
------------------
+10.3 Power figures
+------------------
 
 The power figures are given at TT from the routed design with the
 testbench's activity, by the project's power check on the final database
-with its SPEF (run ``signoff-1.2``). Idle is ``test=idle``, partial load
+with its SPEF (run ``signoff-1.3``). Idle is ``test=idle``, partial load
 is ``test=load25`` (25% offered load with mixed formats) and full load is
-``test=workload``. The limits apply to standard-cell power. The table below gives the figures.
+``test=workload``. The limits apply to standard-cell power. The table
+below gives the figures.
 
 .. list-table::
    :header-rows: 1
@@ -876,25 +1020,25 @@ is ``test=load25`` (25% offered load with mixed formats) and full load is
      - Standard cells against full load
      - Limit
    * - Idle
-     - 1.942 mW
+     - 2.355 mW
      - 1.289 mW
-     - 3.231 mW
-     - 8.34%
+     - 3.644 mW
+     - 9.99%
      - 15% at most
    * - 25%, mixed formats
-     - 8.437 mW
+     - 8.811 mW
      - 18.214 mW
-     - 26.651 mW
-     - 36.24%
+     - 27.025 mW
+     - 37.38%
      - 40% at most
    * - Full
-     - 23.280 mW
+     - 23.569 mW
      - 49.753 mW
-     - 73.033 mW
+     - 73.322 mW
      - 100%
      -
 
-10 Estimates and open items
+11 Estimates and open items
 ===========================
 
 The figures below rest on estimates and must be read as such:
@@ -905,53 +1049,45 @@ The figures below rest on estimates and must be read as such:
 - Macro power. It comes from the macros' typical Liberty, in the power
   figures and in the IR analysis alike.
 - IR drop. It rests on the macro power and on the assumed bump origin of
-  section 9.1.
+  section 10.1.
 
-Sign-off of run ``signoff-1.2`` passes every check. The tightest setup
-path of the function mode at SS, +6.1 ps, runs from ``egr_ready`` into the
-egress output registers (``egress.egr_data[73]$_DFFE_PP_/D``), as in
-release 1.1, where it read +8.4 ps. Its input delay counts from the
-register nearest the mean clock arrival, which the 14 new flip-flops move by
-about 1 ps, and its kept net ``place5891`` is slower beside the nets that
-the ECO rerouted (run record of the release 1.2 ECO trials). Five of
-those paths went through OA211x2 cells of the R flavour, which the ECO's
-threshold-voltage step swapped to SL on the extracted database; before it
-``egress.egr_data[206]`` missed by 3.5 ps (run ``signoff-1.1``). Setup WNS
-is +143.9 ps at TT and +221.2 ps at FF.
+Sign-off of run ``signoff-1.3`` passes every check. The tightest setup
+path of the function mode at SS, +6.8 ps, runs from ``egr_ready`` into the
+egress output registers (``egress.egr_data[25]$_DFFE_PP_/D``). Its input
+delay counts from the register nearest the mean clock arrival. The sign-off
+ECO's threshold-voltage step found no endpoint below its 5 ps margin and
+swapped no cell. Setup WNS is +142.8 ps at TT and +209.3 ps at FF.
 
-Release 1.2's ECO is not metal-only. The block has no spare cells, so its
-new cells take base layers, and the masks below the first metal of release
-1.1 do not survive. A metal-only change of this kind would need spare cells
-placed with release 1.1, inputs tied, beside ingress, the group table and
-the configuration registers: at least 14 scan flip-flops and about 360
-gates of the kinds that the ECO's patch maps to. Its ``[frozen]`` sign-off
-would then also keep ``base_layers``.
+Release 1.3 is built anew on every layer, so its masks below the first
+metal replace those of release 1.2. A later fix is meant to be made on the
+spare cells of section 9 and to keep these masks.
 
 The open items below do not stop sign-off. They are weaknesses that the
 block keeps:
 
-- Hold margin. Hold WNS at FF is +2.7 ps in sign-off, on a scan link that
-  release 1.2's ECO added from ``ingress.entry[0].release_flag`` to
-  ``egress.entry[6].beat[133]$_DFF_P_/SI``, 50.8 um apart. The ECO buffers
-  a new link whose hold reads less than 20 ps on placement estimates, and
-  this one read more, so it has no buffer (run record of the release 1.2
-  ECO trials). On release 1.1's part of the run, the flow repairs hold to
-  a 6 ps margin after global routing and reached +6.0 ps. The extracted
-  routed database read -0.7 ps, so extraction took 6.7 ps from this block,
-  more than that margin. Release 1.1's ECO repairs hold on the extracted
-  database to a 4 ps margin and reached +3.2 ps in its own timing, and
-  sign-off read +4.0 ps on release 1.1. No margin beyond +2.7 ps is held
-  for the top.
-- Port hold buffers. The ports hold 1,416 of the 2,016 hold buffers (the
-  others are 217 on scan inputs, 291 between registers and 92 at macro
-  inputs). Release 1.2's ECO added 19 more on new scan links. All of them
-  are BUFx2 cells. The input budgets count from the register nearest the
-  mean clock arrival, and the balanced tree puts the ungated port registers
-  at that mean.
+- Hold margin. Hold WNS at FF is +2.3 ps in sign-off, on the scan link
+  from the spare flip-flop ``spare_g62_sdfh_2`` to
+  ``egress.entry[6].beat[231]$_DFF_P_/SI``. The flow repairs hold to a
+  6 ps margin after global routing and reached +6.0 ps. The extracted
+  routed database read -2.6 ps, so extraction took 8.6 ps from this block,
+  more than that margin. The sign-off ECO repairs hold on the extracted
+  database to a 4 ps margin and added 22 hold buffers. Its own timing of
+  the rerouted database, in one session that holds both corners, then read
+  -3.9 ps at 8 SI pins of scan links, most of them in the ingress (the
+  worst at ``ingress.queue_write[0]$_SDFFE_PP0P_/SI``). The same database
+  and SPEF timed at FF alone read +2.3 ps with no violation, as sign-off
+  and the read-back of the hand-off views do, one corner a session. No
+  margin beyond +2.3 ps is held for the top.
+- Port hold buffers. The ports hold 1,396 of the 2,125 hold buffers (the
+  others are 367 on scan inputs, 271 between registers and 91 at macro
+  inputs). All of them are BUFx2 cells. The input budgets count from the
+  register nearest the mean clock arrival, and the balanced tree puts the
+  ungated port registers at that mean.
 - Macro layout. The fakeregfile macros have no layout in the GDS (section 2).
 - DRC coverage. Sign-off's DRC deck runs on 62 of the die's 308 windows.
 - Verification. Four mutant survivors (gate enables and an idle-lane write
-  mask) remain, as listed in Coloane-RED specification, section 13.3. The
-  bench observes the block at its ports only, so internal assertions cannot
-  catch them. The bench does not resend kind-1 flits by itself, and retries
-  are replayed as new flits in the stimulus.
+  mask) remain in sign-off's mutation check of run ``signoff-1.3``, as
+  listed in Coloane-RED specification, section 13.3. The bench observes the
+  block at its ports only, so internal assertions cannot catch them. The
+  bench does not resend kind-1 flits by itself, and retries are replayed
+  as new flits in the stimulus.

@@ -816,7 +816,8 @@ A metal-only change cannot resize a cell, swap its threshold flavour or add
 a buffer, so the spare gates are SLVT in x2 drive and the buffer is x4. The
 flip-flops are the design's LVT scan flip-flop, so that they join the scan
 chains like any other. The 858 SLVT gates and tie cells raise the SLVT share
-by about 1.3 points against the 32% limit. Section 12.7 gives the timing of
+from 3.67% to 4.67% of the cells against the 32% limit (runs ``signoff-1.2``
+and ``signoff-1.3``). Section 12.7 gives the timing of
 a spare path at SS.
 
 A spare is named ``spare_gNN_<kind>_<n>`` after its group and kind (for
@@ -837,13 +838,14 @@ group, because it loads only while that group's enable is set. A new
 configuration bit in a lane band, for example, would sit behind an operand
 gate that a configuration packet never opens. On the ungated clock an ECO
 builds any enable as a hold mux from a spare AO22, with a spare inverter
-for the Q that the flip-flop lacks. The cost is small. Of the 12,124
-flip-flops, 308 are on the ungated clock (run ``spare-place``) and 97.5% are
-gated. The 132 spare flip-flops bring the gated share to 96.4%, against the
-90% limit. Their clock pins take about 0.2 mW at TT, estimated from the
-Liberty clock-pin energy at 900 MHz together with the leakage of the spare
-gates. This raises the idle ratio from 8.34% of full load (run
-``signoff-1.2``) to about 9.1%, against the 15% limit.
+for the Q that the flip-flop lacks. Of the 12,124 flip-flops of the
+design, 308 are on the ungated clock (run ``spare-place``), so 97.5% are
+gated. With the 132 spare flip-flops the gated share is 96.41%, against the
+90% limit (run ``signoff-1.3``). Their clock costs about 0.38 mW at TT in
+every load. The tree above the clock gates reaches them all over the block
+and takes 1.714 mW against 1.457 mW in run ``signoff-1.2``, and their clock
+pins add 0.12 mW to the register clock power. The idle ratio rises from 8.34% of full load
+to 9.99%, against the 15% limit, and full-load power by 1.24%.
 
 The spare stage runs after global placement, before the scan chains are
 stitched and before the clock tree is built. The gates and tie cells are

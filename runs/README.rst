@@ -34,4 +34,8 @@ Run                       Stage        WNS (ps)   TNS (ps)   Hold (ps)   Overflo
 ``release-eco-trials`` 4  release ECO  +4.6       0          +4.0        -          0      -            SIGNOFF FAIL on goals (403 cells added) and record
 ``release-eco-trials`` 5  release ECO  +5.6       0          +3.3        -          0      -            Every check but record passes; 387 cells, 3,386 nets rerouted
 ``signoff-1.2``           release ECO  +6.1       0          +2.7        -          0      -            One clean run at 65b5604; SIGNOFF PASS on both configurations, release 1.2
+``function-1.3``          RTL          -          -          -           -          -      -            Folded RELEASE register: lock, design, bench, coverage, mutants pass
+``spare-place`` 2         global route -          -          -           0          -      -            Spare gates without supply, two spare flip-flops upsized, split groups
+``spare-place`` 3         placement    +56.5      0          -11.2       0          -      -            Spare stage of the release, ideal clock; 14.80 um worst distance
+``signoff-1.3``           sign-off ECO +6.8       0          +2.3        -          0      12,012       One clean run at 0ecc476; SIGNOFF PASS, release 1.3, 990 spares
 ========================= ============ ========== ========== =========== ========== ====== ============ ===================================================

@@ -8,190 +8,183 @@ multicast replicator in its notch. It is one flat block, `coloane_red`, on
 ASAP7 at 900 MHz: five units, eight FP32 adder lanes, ten SRAM macros and an
 L-shaped outline with the replicator in the north-east quarter.
 
-![Placement by unit](runs/img/units-small.png)
+![Placement by unit](runs/img/units-1.3-small.png)
 
-The picture shows the ECO database of run `signoff-1.1b` with the
-power grid hidden, each unit in its own colour. Ingress fills the west
-strip beside its pins, the lanes run in bands from west to east along the
-south, rounding sits under the notch's inner corner, and egress fills the
-east half of the north-west arm against the notch edge where its pins are.
-Bank 0's macros are on the north edge, bank 1's on the south edge of the
+The picture shows the final database of run `signoff-1.3` with the power
+grid hidden, each unit in its own colour. Ingress fills the west strip
+beside its pins, the lanes run in bands from west to east along the south,
+rounding sits under the notch's inner corner, and egress fills the east
+half of the north-west arm against the notch edge where its pins are. Bank
+0's macros are on the north edge, bank 1's on the south edge of the
 south-east arm, and the group-table macros in the south-west corner.
 
 ## Status
 
-Release 1.2 is **signed off** on run `signoff-1.2`. It adds one register,
-`RELEASE` at 0x11, which discards one open group by its ID, made as an ECO
-on release 1.1's signed-off database (section Release 1.2). The run is
-`make signoff SIGNOFF_ARGS=--record` from an empty `build/` in a clean
-clone of commit `65b5604`, 207 minutes on one machine: it built and signed
-off release 1.1 again, line for line as `signoff-1.1b`, then ran the ECO,
-its sign-off, the own checks and `make views` on the ECO database. Both
-configurations give SIGNOFF PASS (27 and 28 checks passed), every own check
-passes on both databases, and `signoff run
-signoff/coloane_red_release.toml --release` at commit `3efc682` gives
-SIGNOFF PASS again (30 passed, with lock, record, frozen and goals)
-(`runs/signoff-1.2.rst`). Setup at SS (+6.1 ps) and hold at FF (+2.7 ps)
-fall below release 1.1's, with the causes in section Release 1.2.
+Release 1.3 is **signed off** on run `signoff-1.3`. It is a new base on
+every layer: release 1.2's `RELEASE` register folded into the RTL, and 66
+groups of spare cells placed by the flow, so that the next functional
+change (release 1.4) can be made on the metal and via layers alone. The run
+is `make signoff SIGNOFF_ARGS=--record` from an empty `build/` in a clean
+clone of commit `0ecc476`, 122 minutes on one machine, with every stage,
+the ECO, `signoff run`, the own checks and `make views`. It gives SIGNOFF
+PASS (27 checks passed), and every own check passes. `signoff run
+signoff/coloane_red.toml --release` at commit `087acc1`, which adds the
+run's `runs/signoff.csv`, gives SIGNOFF PASS again with the locked limits
+compared (29 passed, with lock, record and equivalence). The spare check
+(`make check-spares`), which landed after `0ecc476`, passes on the run's
+final database at `087acc1`: all 990 spares as placed, and every row site
+within 14.886 um of a group. Nothing stands in `signoff/pending`. Record:
+`runs/signoff-1.3.rst`.
 
-Release 1.1 is **signed off** on run `signoff-1.1b`: SIGNOFF PASS, and
-SIGNOFF PASS again with `signoff run signoff/coloane_red.toml --release`
-and the locked limits compared, with every own check passing and nothing
-in `signoff/pending`. The run is `make signoff SIGNOFF_ARGS=--record` from
-an empty `build/` in a clean clone of commit `1758113`, with every stage,
-the ECO, the sign-off, the own checks and `make views` in that one run
-(`runs/signoff-1.1b.rst`). Release 1.0 stays signed off on run
-`signoff-eco2` and buildable from its commit (section Release 1.0).
+RTL freeze moved to commit `d4e80f6`, which folds the `RELEASE` register
+into the RTL. The die and core are fixed inputs of the flow since this
+release: 219.456 um by 137.160 um with the north-east quarter of 109.728 um
+by 68.580 um removed, a bounding box of 30,100.6 um2 and an L of
+22,575.4 um2.
 
-The first run of that kind, `signoff-1.1` at commit `8dfd220`, missed
-setup at SS by 3.5 ps on one endpoint. The ECO now ends with a step that
-swaps cells on such paths to a faster threshold-voltage flavour of the
-same footprint on the extracted database (`flow/eco_vt.tcl`,
-`runs/eco-vt-trial.rst`); on `signoff-1.1b` it swapped five OA211x2 cells
-to SL.
+Earlier releases are rebuilt from their own commits, each with `make
+signoff` from an empty `build/`:
 
-Release 1.1 recovers standard-cell power that went to the clock tree, at
-the same limits and on the same bench activity. The clock tree is built
-from BUFx12f alone, without dummy loads, where release 1.0's tree builder
-had taken BUFx24 for every level. Full-load standard-cell power at TT falls
-from 26.808 to 23.220 mW (13.4%). It also closes the four findings of the
-release 1.0 review (`doc/design_review.rst`, section 4): the ECO router
-report's unexplained markers, the hold-margin claim that no run supported,
-`scan_en` never timed, and the ECO's DRT-1231 stop.
+| Release | Content | Run | Commit |
+|---|---|---|---|
+| 1.0 | the first signed-off block | `signoff-eco2` | `1d294b5` |
+| 1.1 | clock tree power recovered, four review findings closed | `signoff-1.1b` | `1758113` |
+| 1.2 | `RELEASE` register as an ECO on release 1.1's database | `signoff-1.2` | `65b5604` |
+| 1.3 | `RELEASE` in the RTL, spare cells, fixed outline | `signoff-1.3` | `0ecc476` |
 
-RTL freeze stands at commit `4a8ea33`. The outline is fixed at 219.456 um
-by 137.160 um with the north-east quarter of 109.728 um by 68.580 um
-removed, a bounding box of 30,100.6 um2 and an L of 22,575.4 um2.
+## Release 1.3
+
+### Spare cells
+
+The spare stage (`flow/spare_cells.tcl`) runs after global placement and
+before the scan chains are stitched. It puts one group on each point of a
+12 by 7 grid over the core's bounding box (17.928 um by 18.977 um steps),
+less the points in the notch, and places each row of a group whole in the
+free stretch of a row nearest the point. The gates and tie cells are
+locked and dont_touch; the flip-flops are firm, on the ungated register
+clock, with SE on `scan_en` and D tied low, and the chains take each pair
+between the two flip-flops nearest to it. The specification gives the mix
+and its reasons (section 8.4) and derives the grid (section 12.7). The
+table below gives the spares of run `signoff-1.3` (`make check-spares`).
+
+| Item | Figure |
+|---|---|
+| Groups | 66 |
+| Cells a group | 2 SDFHx1 (LVT), 2 NAND2x2, 2 NOR2x2, 1 XNOR2x2, 2 INVx2, 1 BUFx4, 1 AND2x2, 1 OR2x2, 1 AO22x2, 1 OA21x2 (SLVT), 1 TIELOx1 |
+| Cells in all | 990: 132 flip-flops, 792 gates, 66 tie cells |
+| Worst distance from a row site to its nearest group | 14.886 um at (71.361, 115.965), limit 15 um |
+| Spare flip-flops resized, spare cells moved | 0, 0 |
+
+![Spare cell groups](runs/img/spares.png)
+
+The picture shows the 66 groups (framed, drawn at least 10 pixels wide)
+over the final placement of run `signoff-1.3`, gates in red and flip-flops
+in blue. Groups whose grid point falls on a macro or its halo sit beside
+it, and the worst site is east of bank 0's fourth macro.
+
+The stage was judged at placement and global routing first
+(`runs/spare-place.rst`, with `runs/img/spares-place.png`). Placed setup at
+SS read +56.50 ps against release 1.1's +56.51 ps, placed hold -11.17 ps
+against -10.31 ps before repair, and global routing ended with no overflow
+on 627,294 um of wire (628,329 um). The spare check was seen to fail on a
+database with group `spare_g10` deleted (`runs/check-spares-bad-input.rst`).
+
+### Release 1.3 against release 1.2
+
+The table below compares run `signoff-1.3` with release 1.2's run
+`signoff-1.2`. Timing is sign-off's, with its own extraction. Power is that
+of the standard cells at TT with the locked bench's activity and the flow's
+SPEF (`make check-power`), in mW.
+
+| Item | Release 1.2 (`signoff-1.2`) | Release 1.3 (`signoff-1.3`) |
+|---|---|---|
+| Setup WNS func, SS / TT / FF | +6.1 / +143.9 / +221.2 ps | +6.8 / +142.8 / +209.3 ps |
+| Setup WNS shift, SS / TT / FF | +6,372.9 / +6,487.8 / +6,549.7 ps | +6,365.1 / +6,501.7 / +6,560.7 ps |
+| Hold WNS func and shift, SS / TT / FF | +20.3 / +10.4 / +2.7 ps | +11.3 / +8.8 / +2.3 ps |
+| Port skew func, SS / TT / FF | 22.6 / 19.4 / 17.7 ps | 20.0 / 17.7 / 20.9 ps |
+| Port skew shift, SS / TT / FF | 38.6 / 34.6 / 32.7 ps | 27.6 / 25.1 / 24.6 ps |
+| Standard cells, full load / idle / 25% load | 23.280 / 1.942 / 8.437 | 23.569 / 2.355 / 8.811 |
+| Idle / 25% load ratio (limits 15% / 40%) | 8.34% / 36.24% | 9.99% / 37.38% |
+| Full load against release 1.2 (target at most +2%) | - | +1.24% |
+| Cells after routing, with / without spares | 60,930 | 61,374 / 60,384 |
+| Flip-flops, design / spare | 12,124 / 0 | 12,124 / 132 |
+| Hold buffers: ports / scan / register / macro | 1,416 / 217 / 291 / 92, and 19 on ECO scan links | 1,396 / 367 / 271 / 91 |
+| Clock buffers (BUFx12f and BUFx2) | 1,773 | 1,759 |
+| Clock insertion at SS, all registers | 340.9 to 402.1 ps | 315.2 to 365.7 ps |
+| Clock skew at SS / FF (own report) | 61.2 / 49.4 ps | 50.4 / 41.5 ps |
+| IR drop, VDD / VSS (estimate) | 2.42% / 1.64% | 2.42% / 1.64% |
+| Scan chains | 757 (4), 758 (12) | 766 (16) |
+| Utilization of the L, synthesized / final | 53.80% / 56.65% | 53.69% / 57.05% |
+| Gated flip-flops / SLVT share | 97.46% / 3.67% | 96.41% / 4.67% |
+
+Every target of the release is met. The spare flip-flops' clock takes most
+of the power rise: the tree above the gates now reaches all 132 of them
+(1.714 mW, 1.457 in release 1.2), and their clock pins add 0.12 mW, in
+every load. Hold at FF is 0.4 ps lower than release 1.2's and 1.7 ps lower
+than release 1.1's; the scan hold buffers rose by 150, on the short links
+into and out of the spare pairs. The ECO's setup repair started from
+-25.1 ps at SS on the `egr_ready` paths, where release 1.1 started from
+-2.3 ps, and closed them with pin swaps and buffers; the
+threshold-voltage step then had nothing to swap.
 
 ## Targets and results
 
-These are release 1.1's figures; release 1.2's stand in section Release
-1.2. Figures come from the ECO database of run `signoff-1.1b` at commit `1758113`
-(record `runs/signoff-1.1b.rst`, sign-off figures in `runs/signoff.csv`),
-with sign-off's own extraction, and the own checks on it. The macros have
-typical-only Liberty, so every macro path, macro power and the IR drop are
-estimates.
+The table below gives release 1.3's figures, from the final database of
+run `signoff-1.3` at commit `0ecc476` (record `runs/signoff-1.3.rst`,
+sign-off figures in `runs/signoff.csv`), with sign-off's own extraction,
+and the own checks on it. The macros have typical-only Liberty, so every
+macro path, macro power and the IR drop are estimates.
 
 | Target | Limit | Result |
 |---|---|---|
-| Clock | 1111 ps (900 MHz) | setup WNS +8.4 ps at SS, +145.9 ps at TT, +223.4 ps at FF; shift +6,378.5 ps at SS |
-| Hold | 8 ps uncertainty | WNS +4.0 ps at FF, +10.4 ps at TT, +19.7 ps at SS |
+| Clock | 1111 ps (900 MHz) | setup WNS +6.8 ps at SS, +142.8 ps at TT, +209.3 ps at FF; shift +6,365.1 ps at SS |
+| Hold | 8 ps uncertainty | WNS +2.3 ps at FF, +8.8 ps at TT, +11.3 ps at SS |
 | Throughput | 4.0 cycles per flit | 4.00 (bench `test=workload`, sender turnaround 3) |
 | Latency, last ingress beat to first result beat | 11 cycles | 11 (FP16, BF16), 10 (FP32) |
 | Outline | 30,100 to 30,101 um2 | 30,100.6 um2 |
-| Utilization of the L | 54% at RTL freeze | 53.80% synthesized (`check_floorplan`) |
+| Utilization of the L | 54% at RTL freeze | 53.69% synthesized, 57.05% final (`check_floorplan`) |
 | Static IR drop | 3% per rail | 2.42% VDD, 1.64% VSS (estimate) |
-| Slew | 320 ps (Liberty) | worst 309.0 ps (FF), 296.3 ps (SS) |
+| Slew | 320 ps (Liberty) | worst 308.7 ps (FF), 299.0 ps (SS) |
 | Routing, DRC, LVS | clean | 0 router markers, 0 DRC markers, 0 opens and shorts |
-| SLVT share of cells | 32% at most | 3.69% |
-| Flip-flops behind clock gates | 90% at least | 97.46% |
-| Idle standard-cell power at TT | 15% of full load | 8.35% (1.940 of 23.221 mW) |
-| 25% load, mixed formats | 40% of full load | 36.26% (8.420 of 23.221 mW) |
-| Scan shift | 16 chains | 16 of 16 pass |
+| SLVT share of cells | 32% at most | 4.67% |
+| Flip-flops behind clock gates | 90% at least | 96.41% |
+| Idle standard-cell power at TT | 15% of full load | 9.99% (2.355 of 23.569 mW) |
+| 25% load, mixed formats | 40% of full load | 37.38% (8.811 of 23.569 mW) |
+| Scan shift | 16 chains | 16 of 16 pass, 766 flip-flops each |
 | Four-state reset | no unknown after reset | 0 unknown cycles |
-| Clock insertion at SS | - | 341.0 to 402.1 ps, skew 61.1 ps; ingress 17.4 ps, egress 21.5 ps |
-| Cells | 96,000 ceiling on synthesis | 58,365 synthesized, 60,536 placed after routing |
+| Spare cells | every spare present, 15 um to the nearest group | 990 of 990, 14.886 um (`make check-spares`) |
+| Clock insertion at SS | - | 315.2 to 365.7 ps, skew 50.4 ps; ingress 32.0 ps, egress 16.3 ps |
+| Cells | 96,000 ceiling on synthesis | 58,096 synthesized, 61,374 placed after routing (990 of them spares) |
 
 The macros add 49.8 mW at full load, 1.3 mW idle and 18.2 mW at 25% load
-(estimates). Sign-off's own power check gives 97.1 mW in all.
+(estimates). Sign-off's own power check gives 97.5 mW in all.
 
 ## Release 1.2
 
-### Register
-
-Release 1.2 adds the register below to the map of Coloane-RED interface,
-section 4. Its outcomes against other traffic are listed in the same
-document, section 6.4.
+Release 1.2 added one register, `RELEASE` at 0x11, which discards one open
+group by its ID, as an ECO on release 1.1's signed-off database. Its RTL
+and bench changes were patches applied to a copy, and `flow/release_eco.tcl`
+added 357 patch cells, 14 scan flip-flops and 23 buffers to release 1.1's
+layout. Release 1.3 carries the same function as ordinary RTL, so the
+patches, the copy's make rules, the ECO stage and its sign-off
+configuration are no longer at the head of main. `make signoff` at commit
+`65b5604` rebuilds release 1.2 (run `signoff-1.2`, record
+`runs/signoff-1.2.rst`, trials in `runs/release-eco-trials.rst`).
 
 | Address | Name | Access | Meaning |
 |---|---|---|---|
 | 0x11 | `RELEASE` | WO | A write of a group ID in `ing_data[31:0]` discards that group if it is open on its slot: no egress beat, no counter moves, `OPEN_GROUPS` falls by one. Otherwise nothing changes. Reads return 0. Write it for a group only when no contribution of that group is staged or on its way |
 
-Firmware sees a hit only as `OPEN_GROUPS` reading one less, and a miss not
-at all. A write to 0x11 was ignored in release 1.1.
-
-### The change as a patch
-
-Release 1.1's RTL, bench, cases and scripts are unchanged, so `make
-signoff` still builds release 1.1's database first. The change stands in
-`eco/`: `eco/rtl.patch` (RTL), `eco/bench.patch` (the bench reads the
-copy's cases) and `eco/cases/` (the copy's `test=config` case, generated by
-`model/reference/gen_cases.py`). `eco/release.mk` applies them to a copy in
-`build/release_1_2/src/`, whose `design.json` names the patched files, and
-synthesizes the copy as the reference for equivalence.
-
-- Ingress recognizes a release after the port registers, on a first beat of
-  type 1 with `ing_group` 0x11, and takes the slot and group from
-  `ing_data[31:0]`. Each of the 12 flit-queue entries and the issued flit
-  gain a release flag.
-- A configuration write with the flag is decided as `DECIDE_RELEASE` (code
-  7) in place of `DECIDE_WRITE`, with the hit in `complete`. A hit clears
-  the slot's valid bit and lowers `OPEN_GROUPS`; no result counter moves and
-  no header is pushed (finding E1 of `doc/design_review.rst`, section 5).
-- The bench's twelve runs keep their names. The copy's `test=config` case
-  is release 1.1's config case unchanged, then a reset and a release
-  section: every outcome row, releases of IDs 1, 5, 7 and 0x10 on an empty
-  slot, on another group's slot and open, each followed by reads of
-  `OPEN_GROUPS` and the eight `EXPECT_COUNTn`, a contribution to group 0x11,
-  and the stuck-entry trace of finding E2 from the group-table model.
-  Throughput and latency stay at 4.00 and 11 cycles.
-
-The group-table model gains the release and stays free of deadlock under the
-rule of use, and its variant `late_after_release` breaks the rule and fails
-with the E2 trace (`doc/protocol_model.rst`).
-
-### The ECO
-
-`flow/release_eco.tcl` runs on release 1.1's sign-off database
-(`build/flow/results/asap7/coloane_red/eco/6_final.odb`) and writes the
-`release` variant. The logic of the change is `flow/release_patch.v`, a
-module whose ports are release 1.1's register outputs, next-state nets and
-`port_slot`. Yosys maps it for area on RVT cells, and the ECO adds it cell
-by cell:
-
-- 14 scan flip-flops (the 12 queue flags, the issued flag and the decision
-  register's new one-hot state bit), each on the clock leaf and scan enable
-  of a register of its own group, stitched one into each of the 14 shortest
-  chains;
-- the patch cells, first placed at the mean of the cells they join and then
-  legalized into free sites with every release 1.1 cell locked;
-- buffers and Vt swaps from `repair_design` and `repair_timing` on the new
-  cells and nets only, with release 1.1's held `dont_touch`;
-- a buffer on each new scan link with less than 20 ps of hold on placement
-  estimates.
+The ECO of run `signoff-1.2` met its own targets: 394 cells added (at most
+400), none removed, resized or moved, 3,480 nets rerouted (at most 5,000)
+and 31.5 minutes of ECO time (at most 60), with equivalence to the patched
+synthesis and `[frozen]` ports, pins, outline and placement passing.
 
 ![Cells added by the ECO](runs/img/release-eco.png)
 
-The picture shows the cells that the ECO of run `signoff-1.2` added (red,
-drawn at least 4 pixels wide) and its 14 flip-flops (blue) over release
-1.1's cells. They sit in the south-west quarter, between the ingress strip
-and the group-table macros, where the logic that they join is.
-
-Nets that gained or lost a pin, the nets of cells within 1 um of a new one
-and nets cut over their own pins are routed again, except release 1.1's
-nets on paths within 50 ps of failing setup, which keep their wires unless
-their pins change. Fill, extraction and the GDS follow. `make release-eco`
-and `make release-signoff` run the ECO and its sign-off alone from an
-existing release 1.1 database.
-
-Its sign-off configuration, `signoff/coloane_red_release.toml`, includes the
-same locked limits, names the patched synthesis as `files.synth`, and holds
-`[frozen]` ports, pins, pin order, outline and placement against release
-1.1's database, with nothing under `except`. Its own targets were set when
-the first trial started, from the first patched synthesis (226 cells and 14
-flip-flops more than release 1.1's) and the patch mapped alone (354 cells).
-
-The table below gives the ECO's targets and the results of run
-`signoff-1.2`, from sign-off and `make check-release-eco`.
-
-| ECO target | Limit | `signoff-1.2` |
-|---|---|---|
-| Cells added | 400 at most | 394 (357 patch, 14 flip-flops, 4 buffers, 19 scan-link buffers) |
-| Cells removed, resized, moved | none | 0, 0, 0 |
-| Nets rerouted | 5,000 at most | 3,480 |
-| ECO wall time | 60 min at most | 31.5 min |
-| Equivalence with the patched synthesis | proved | `equiv` PASS |
-| `[frozen]` ports, pins, pin order, outline, placement | unchanged | PASS |
+The picture shows the cells that the ECO added (red) and its 14
+flip-flops (blue) over release 1.1's cells, in the south-west quarter
+between the ingress strip and the group-table macros.
 
 ### Release 1.2 against release 1.1
 
@@ -227,21 +220,8 @@ beside rerouted neighbours. Hold is a new scan link,
 long, at +2.7 ps: its placement estimate read over the 20 ps under which
 the ECO buffers a link.
 
-The run's parts took, in minutes: release 1.1's synthesis to placement 9.9,
-clock tree and global routing 9.3, detailed routing 52.1, final database
-3.4, ECO with its Vt step and GDS 60.0, sign-off and own checks 16.3; then
-release 1.2's copy and synthesis 1.3, ECO and GDS 32.0, and sign-off, own
-checks and views 22.8. The whole run took 207 minutes.
-
-### Not metal-only
-
-The block has no spare cells, so the ECO adds cells on the base layers and
-is not metal-only: release 1.1's masks below the first metal do not
-survive. A metal-only version of this change would need spare cells placed
-with release 1.1, inputs tied, beside ingress, the group table and the
-configuration registers: at least 14 scan flip-flops and about 360 gates of
-the kinds that the patch maps to (AND, OR, AO and OA, XNOR, inverters).
-Its sign-off would then also hold `base_layers` in `[frozen]`.
+The block had no spare cells, so the ECO added cells on the base layers and
+was not metal-only. Release 1.3 places spare cells for that reason.
 
 ## Release 1.1
 
@@ -295,36 +275,36 @@ so no further attempt was run.
 
 ## Open items
 
-Release 1.2 lowered setup at SS from +8.4 to +6.1 ps and hold at FF from
-+4.0 to +2.7 ps (section Release 1.2). The hold figure is one new scan link
-whose placement estimate missed its extracted slack by about 18 ps; a hold
-check on the ECO's extracted result, with a buffer and one more
-incremental route where needed, would close it and was not run. The
-synthesis delta that was to estimate the ECO's size carries a few hundred
-cells of ABC's mapping noise (+226 cells for the first patched RTL, -269
-for the final one), so the ECO's targets rest on the patch mapped alone.
+Release 1.3 meets every target that it was given. None of the items below
+stops sign-off. Each is a weakness that the block keeps:
 
-None of the items below stops sign-off. Each is a weakness that the block
-keeps:
-
-- Hold at FF is +4.0 ps. The flow repairs hold to 6 ps after global
-  routing, extraction of the routed database took 6.7 ps of it on
-  this run, and the ECO repairs to 4 ps on extracted parasitics. A top that
-  reads the block flat was not timed here.
-- Ports hold 1,416 of the 2,016 hold buffers. The input budgets
-  count from the register nearest the mean clock arrival, and the port
-  registers carry 5% OCV on about 363 ps of insertion.
-- Setup at SS is +8.4 ps, on `egr_ready` into the egress output
-  registers. The ECO's resizer repair times the nets it changes on
-  wire-load models beside the read SPEF (EST-0027): on this database it
-  read +14.0 ps for two upsizes that gained nothing once routed. The
-  threshold-voltage step after it closes what extraction still shows, but
-  it only swaps flavours: a path that needs more than the SL flavour of its
-  cells would stay open, and the step then says so in its log and sign-off
-  fails.
-- The clock tree has 1,774 buffers, 108 more than release 1.0, of which 231
-  are the BUFx2 balance buffers ahead of early gates (153 on release 1.0).
-  Skew at SS is 61.1 ps, 0.5 ps more than release 1.0.
+- Hold at FF is +2.3 ps, the lowest of the four releases (+4.3, +4.0 and
+  +2.7 ps before). The flow repairs hold to 6 ps after global routing and
+  the ECO to 4 ps on extracted parasitics, and extraction of the routed
+  database takes a few ps of that margin. A hold check on the ECO's result
+  with one more incremental route was not built. A top that reads the
+  block flat was not timed here.
+- The ECO's own report reads a worst hold of -3.9 ps on 8 endpoints in its
+  session with both corners loaded, where sign-off, one corner a session,
+  reads +2.3 ps. The ECO judges hold on that mixed reading.
+- Setup at SS is +6.8 ps, on `egr_ready` into the egress output registers.
+  The extracted routed database started the ECO at -25.1 ps, and the ECO's
+  resizer times the nets that it changes on wire-load models (EST-0027).
+  The threshold-voltage step after it only swaps flavours, so a path that
+  needs more than the SL flavour of its cells would stay open, and sign-off
+  would fail.
+- The worst distance from a row site to a spare group is 14.886 um against
+  15 um. The group east of bank 0's fourth macro moves whole to the macro's
+  west side. The spares are fixed, so the figure does not move between
+  runs, but a different macro placement would need the grid derived again.
+- The spare check's clock walk passes inverters without counting them, and
+  it does not run inside `make signoff` at `0ecc476` (it ran on that run's
+  database afterwards).
+- The ingress registers' own clock skew at SS rose from 16.5 to 32.0 ps,
+  while the port skew of both modes fell.
+- Ports hold 1,396 of the 2,125 hold buffers. The input budgets count from
+  the register nearest the mean clock arrival, and the port registers carry
+  5% OCV on about 340 ps of insertion.
 - Sign-off's DRC deck runs on 62 of the die's 308 windows in each draw.
 - Four mutant survivors (gate enables and an idle-lane write mask) stay
   listed in the specification, section 13.3. The sign-off rules keep the
@@ -333,18 +313,10 @@ keeps:
   are estimates, and the fakeregfile macros have no layout in the GDS.
 - The bench does not resend kind-1 flits by itself; retries are replayed as
   new flits in the stimulus.
-- The release 1.2 ECO moves the D pins of the flit queue's group registers
-  to its key select, which leaves 28 inverters of release 1.1 that fed them
-  with no load. They stay, because the ECO removes no cell; they still
-  switch with `ing_group` and count in the power figures.
-- The release 1.2 ECO repeats two routing steps of release 1.1's ECO (nets
-  cut over their own pins, in `flow/cut_nets.tcl`, and the notch-edge
-  keep-outs) rather than share them, because `flow/eco.tcl` is part of
-  release 1.1's frozen scripts and a change to it would rerun that ECO.
 
 ## Hand-off views
 
-`make views` builds the hand-off views of release 1.2's ECO database into
+`make views` builds the hand-off views of release 1.3's ECO database into
 `build/views/` and reads each back. None is committed:
 
 | View | Files |
@@ -358,7 +330,7 @@ keeps:
 
 The integration notes (`doc/integration.rst`) give the pin map, port
 budgets, clock insertion, reset, scan and power figures for the switch top.
-Their figures come from release 1.2's run `signoff-1.2`.
+Their figures come from release 1.3's run `signoff-1.3`.
 
 ## Release 1.0
 
@@ -414,7 +386,8 @@ larger disk.
 | `make model` | the Murphi models (outside CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
-The run times are those of release 1.1's run `signoff-1.1b` on a machine with 15 cores
+Release 1.3's run `signoff-1.3` took 122 minutes, with its parts in
+`runs/signoff-1.3.rst`. The run times below are those of release 1.1's run `signoff-1.1b` on a machine with 15 cores
 and 47 GB: synthesis to placement on 4 threads, the clock tree, routing and
 the ECO on 12, one detailed route at a time. The table below gives the
 stages of that run (wall time between each stage's key and its result in
@@ -440,4 +413,5 @@ Stages rerun when the content of their inputs changes (`build/flow/keys`),
 never for a date alone. Only SIGNOFF PASS from `signoff run` counts as
 signed off; the own checks measure what it does not (utilization of the L,
 skew and insertion delay, SLVT share, gated flip-flops, idle and
-partial-load power, scan shift through every chain and the four-state reset).
+partial-load power, scan shift through every chain, the four-state reset
+and the spare cells).
