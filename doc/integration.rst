@@ -922,7 +922,8 @@ section 9.1.
 The spare cells add no port and no pin. They lie inside the outline of
 section 3, and the abstract does not show them. The outline, the signal
 pins of section 4 and the supply pins of section 10.1 are those of
-release 1.2.
+release 1.2 (run ``signoff-1.2``), as a comparison of the two abstracts
+shows.
 
 A later metal-only change, release 1.4, is made by connecting spare cells
 on the metal and via layers. It keeps every cell and its place, the LEF
@@ -1068,16 +1069,16 @@ block keeps:
 - Hold margin. Hold WNS at FF is +2.3 ps in sign-off, on the scan link
   from the spare flip-flop ``spare_g62_sdfh_2`` to
   ``egress.entry[6].beat[231]$_DFF_P_/SI``. The flow repairs hold to a
-  6 ps margin after global routing and reached +6.0 ps. The extracted
-  routed database read -2.6 ps, so extraction took 8.6 ps from this block,
-  more than that margin. The sign-off ECO repairs hold on the extracted
-  database to a 4 ps margin and added 22 hold buffers. Its own timing of
-  the rerouted database, in one session that holds both corners, then read
-  -3.9 ps at 8 SI pins of scan links, most of them in the ingress (the
-  worst at ``ingress.queue_write[0]$_SDFFE_PP0P_/SI``). The same database
-  and SPEF timed at FF alone read +2.3 ps with no violation, as sign-off
-  and the read-back of the hand-off views do, one corner a session. No
-  margin beyond +2.3 ps is held for the top.
+  6 ps margin after global routing and reached +6.0 ps. The ECO's session,
+  which holds both corners at once, read -2.6 ps on the extracted routed
+  database. The sign-off ECO repairs hold on the extracted database to a
+  4 ps margin and added 22 hold buffers. Its own timing of the rerouted
+  database then read -3.9 ps at 8 SI pins of scan links, most of them in
+  the ingress (the worst at ``ingress.queue_write[0]$_SDFFE_PP0P_/SI``).
+  Timed again after the run at FF alone, on the same database and SPEF, it
+  reads +2.3 ps with no violation, as sign-off and the read-back of the
+  hand-off views do, one corner a session. No margin beyond +2.3 ps is held
+  for the top.
 - Port hold buffers. The ports hold 1,396 of the 2,125 hold buffers (the
   others are 367 on scan inputs, 271 between registers and 91 at macro
   inputs). All of them are BUFx2 cells. The input budgets count from the

@@ -45,6 +45,10 @@ commit ``087acc1``, with the locked limits compared:
 
 Release 1.3 is declared on this run.
 
+A first start of the same command at commit ``79cf273`` was stopped during
+its floorplan, when the trial placement showed the spare gates without
+supply (``runs/spare-place.rst``). Nothing of it was kept.
+
 Flow
 ----
 

@@ -279,7 +279,8 @@ Release 1.3 meets every target that it was given. None of the items below
 stops sign-off. Each is a weakness that the block keeps:
 
 - Hold at FF is +2.3 ps, the lowest of the four releases (+4.3, +4.0 and
-  +2.7 ps before). The flow repairs hold to 6 ps after global routing and
+  +2.7 ps before), on the scan link from the spare flip-flop
+  `spare_g62_sdfh_2` to `egress.entry[6].beat[231]`. The flow repairs hold to 6 ps after global routing and
   the ECO to 4 ps on extracted parasitics, and extraction of the routed
   database takes a few ps of that margin. A hold check on the ECO's result
   with one more incremental route was not built. A top that reads the
