@@ -2,7 +2,7 @@
 # check_spares.py : spare cells of a database against their report
 # =============================================================================
 
-# Run as: openroad -python -no_init -exit scripts/check_spares.py --db DB --report spare_cells.rpt
+# Run as: openroad -python -no_init -exit scripts/check_spares.py --db DB --report spare_cells.rpt [--used used_spares.tsv]
 # Without -exit, openroad turns every sys.exit into status 1.
 
 import argparse
@@ -23,13 +23,31 @@ CHUNK     = 65536
 DEPTH     = 64
 LISTED    = 12
 
+SUPPLIES   = ("POWER", "GROUND")
 BUFFERS    = ("BUF", "HB")
 INVERTERS  = ("INV", "CKINV")
 REPEATERS  = BUFFERS + INVERTERS
 CLOCK_PORT = "clk"
 ENABLE     = "scan_en"
 
+# Cells of every group, specification section 8.4
+MIX = (
+    # kind    master                  count
+    ("sdfh",  "SDFHx1_ASAP7_75t_L",   2),
+    ("nand2", "NAND2x2_ASAP7_75t_SL", 2),
+    ("nor2",  "NOR2x2_ASAP7_75t_SL",  2),
+    ("xnor2", "XNOR2x2_ASAP7_75t_SL", 1),
+    ("inv",   "INVx2_ASAP7_75t_SL",   2),
+    ("buf",   "BUFx4_ASAP7_75t_SL",   1),
+    ("and2",  "AND2x2_ASAP7_75t_SL",  1),
+    ("or2",   "OR2x2_ASAP7_75t_SL",   1),
+    ("ao22",  "AO22x2_ASAP7_75t_SL",  1),
+    ("oa21",  "OA21x2_ASAP7_75t_SL",  1),
+    ("tielo", "TIELOx1_ASAP7_75t_SL", 1),
+)
+
 SPARE_NAME = re.compile(r"^(spare_g\d+)_(\w+)$")
+KIND_NAME  = re.compile(r"^(spare_g\d+)_([a-z0-9]+)_(\d+)$")
 NUMBER     = r"(-?\d+(?:\.\d+)?)"
 ORIENT     = r"(R0|R90|R180|R270|MX|MY|MXR90|MYR90)"
 LINES = {
@@ -121,6 +139,38 @@ def read_report(path):
     return groups, spares
 
 
+# Lines of the ECO's used list, tab-separated, one for every connected signal
+# pin of a used spare. A header line of the column names may open the list.
+USED_COLUMNS = ["instance", "master", "pin", "net"]
+
+
+def read_used(path):
+    try:
+        text = path.read_text()
+    except (OSError, UnicodeDecodeError) as error:
+        raise Failure(f"cannot read used list {path}: {error}")
+
+    used = {}
+    for number, line in enumerate(text.splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = line.strip().split("\t")
+        if fields == USED_COLUMNS and not used:
+            continue
+        if len(fields) != len(USED_COLUMNS) or any(field.split() != [field] for field in fields):
+            raise Failure(f"used list {path}, line {number} not understood: {line}")
+        name, master, pin, net = fields
+        spare = used.setdefault(name, {"master": master, "pins": {}})
+        if spare["master"] != master:
+            raise Failure(f"used list {path}, line {number}: {name} is listed as {spare['master']} and as {master}")
+        if pin in spare["pins"]:
+            raise Failure(f"used list {path}, line {number}: {name}/{pin} listed twice")
+        spare["pins"][pin] = net
+    if not used:
+        raise Failure(f"used list {path} names no spare")
+    return used
+
+
 # read_db aborts the whole process on a damaged file, which would leave no
 # verdict. The file is therefore read once in a child process first.
 def read_database(path):
@@ -181,18 +231,21 @@ def describe(end):
     return f"{inst.getName()}/{end.getMTerm().getName()} ({master_of(inst)})"
 
 
-def scan_loads(net, depth=0):
+def scan_loads(net, depth=0, others=None):
     """Scan inputs and scan_out ports that net reaches through buffers. Any
-    other load breaks the chain."""
+    other load breaks the chain, unless others collects it."""
     if net is None:
         raise Broken("QN is open")
     if depth > DEPTH:
         raise Broken(f"no scan input within {DEPTH} stages")
     found = 0
     for bterm in net.getBTerms():
-        if bterm.getIoType() != "OUTPUT" or not bterm.getName().startswith("scan_out"):
+        if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
+            found += 1
+        elif others is None:
             raise Broken(f"QN reaches port {bterm.getName()}")
-        found += 1
+        else:
+            others.append(f"port {bterm.getName()}")
     for iterm in net.getITerms():
         if iterm.isOutputSignal():
             continue
@@ -203,9 +256,11 @@ def scan_loads(net, depth=0):
         elif master_of(inst).startswith(BUFFERS) and iterm.isInputSignal():
             for output in inst.getITerms():
                 if output.isOutputSignal():
-                    found += scan_loads(output.getNet(), depth + 1)
-        else:
+                    found += scan_loads(output.getNet(), depth + 1, others)
+        elif others is None:
             raise Broken(f"QN reaches {inst.getName()}/{pin} ({master_of(inst)})")
+        else:
+            others.append(f"{inst.getName()}/{pin}")
     if depth == 0 and found == 0:
         raise Broken("QN reaches no scan input")
     return found
@@ -214,6 +269,31 @@ def scan_loads(net, depth=0):
 def net_id(iterm):
     net = iterm.getNet()
     return None if net is None else net.getId()
+
+
+def connected_off(inst, tie_net):
+    """Connections that only an ECO makes: a gate input off the tie net or
+    its output on a net, a flip-flop's D off the tie net or its QN into
+    anything but the chain."""
+    found = []
+    flop = master_of(inst).startswith("SDFH")
+    for iterm in inst.getITerms():
+        pin = iterm.getMTerm().getName()
+        net = iterm.getNet()
+        if net is None or iterm.getSigType() in SUPPLIES:
+            continue
+        if flop and pin == "QN":
+            others = []
+            try:
+                scan_loads(net, others=others)
+            except Broken:
+                pass
+            found.extend(f"QN into {other}" for other in others)
+        elif flop and pin != "D":
+            continue
+        elif iterm.isOutputSignal() or net.getId() != tie_net.getId():
+            found.append(f"{pin} on {net.getName()}")
+    return found
 
 
 # =============================================================================
@@ -289,16 +369,77 @@ def check_counts(block, groups, spares, checks):
     return found
 
 
-def check_connections(block, spares, checks):
+def check_mix(spares, found, checks):
+    table = {f"{kind}_{index}": master for kind, master, count in MIX for index in range(1, count + 1)}
+    problems = []
+    for source, masters in (("report", {name: spare["master"] for name, spare in spares.items()}),
+                            ("database", {name: master_of(inst) for name, inst in found.items()})):
+        groups = defaultdict(dict)
+        for name, master in masters.items():
+            match = SPARE_NAME.match(name)
+            if match:
+                groups[match.group(1)][match.group(2)] = master
+        for group, cells in sorted(groups.items()):
+            for suffix, master in table.items():
+                if suffix not in cells:
+                    problems.append(f"{group} lacks {group}_{suffix} in the {source}")
+                elif cells[suffix] != master:
+                    problems.append(f"{group}_{suffix} is a {cells[suffix]} in the {source}, the table gives {master}")
+            for suffix in sorted(set(cells) - set(table)):
+                problems.append(f"{group}_{suffix} ({cells[suffix]}) in the {source} is no cell of the table")
+    checks.judge(problems, f"every group of the report and the database holds the table's "
+                           f"{len(table)} cells of {len(MIX)} kinds")
+
+
+def check_used(block, spares, used, checks):
+    listed = []
+    for name, entry in sorted(used.items()):
+        if name not in spares:
+            listed.append(f"{name} is listed but is no spare of the report")
+        elif block.findInst(name) is None:
+            listed.append(f"{name} is listed but not in the database")
+        elif entry["master"] != spares[name]["master"]:
+            listed.append(f"{name} is listed as {entry['master']}, the report gives {spares[name]['master']}")
+    checks.judge(listed, f"{len(used)} used spares of the list in the report and the database, "
+                         f"with the report's masters")
+
+    # Pins of the database against the list, both ways
+    wired = []
+    for name, entry in sorted(used.items()):
+        inst = block.findInst(name) if name in spares else None
+        if inst is None:
+            continue
+        if not inst.isDoNotTouch():
+            wired.append(f"{name} without dont_touch")
+        pins = {iterm.getMTerm().getName(): iterm for iterm in inst.getITerms()}
+        for pin, net in sorted(entry["pins"].items()):
+            if pin not in pins:
+                wired.append(f"{name} ({master_of(inst)}) has no pin {pin}")
+            elif pins[pin].getNet() is None:
+                wired.append(f"{name}/{pin} is open, the list gives {net}")
+            elif pins[pin].getNet().getName() != net:
+                wired.append(f"{name}/{pin} is on {pins[pin].getNet().getName()}, the list gives {net}")
+        for pin, iterm in sorted(pins.items()):
+            if pin not in entry["pins"] and iterm.getNet() is not None and iterm.getSigType() not in SUPPLIES:
+                wired.append(f"{name}/{pin} is on {iterm.getNet().getName()}, which the list lacks")
+    listed_pins = sum(len(entry["pins"]) for entry in used.values())
+    checks.judge(wired, f"used spares dont_touch, their {listed_pins} listed pins on the list's nets, "
+                        f"no other pin connected")
+
+
+def check_connections(block, spares, used, checks):
     by_group = defaultdict(list)
     for name, spare in spares.items():
         inst = block.findInst(name)
         if inst is not None:
             by_group[spare["group"]].append(inst)
 
-    ties  = []
-    gates = []
-    flops = []
+    listed     = used or {}
+    ties       = []
+    gates      = []
+    flops      = []
+    used_flops = []
+    unlisted   = []
     for group, insts in sorted(by_group.items()):
         # Tie net of the group
         tie_cells = [inst for inst in insts if master_of(inst).startswith("TIELO")]
@@ -323,6 +464,13 @@ def check_connections(block, spares, checks):
             master = master_of(inst)
             if master.startswith("TIELO"):
                 continue
+            if name in listed:
+                if master.startswith("SDFH"):
+                    used_flops.extend(f"{name}: {problem}" for problem in check_flop(inst, tie_net, used=True))
+                continue
+            off = connected_off(inst, tie_net)
+            if off:
+                unlisted.append(f"{name} has {', '.join(off)}")
             if not master.startswith("SDFH"):
                 for iterm in inst.getITerms():
                     pin = iterm.getMTerm().getName()
@@ -333,15 +481,21 @@ def check_connections(block, spares, checks):
                 continue
             flops.extend(f"{name}: {problem}" for problem in check_flop(inst, tie_net))
 
+    unused = "" if used is None else "unused "
     checks.judge(ties, "tie nets reach only their own group's spare pins")
-    checks.judge(gates, "spare gate inputs on their group's tie net, outputs open")
-    checks.judge(flops, "spare flip-flops with D tied, CLK ungated, SE on scan_en, SI and QN in the chains")
+    checks.judge(gates, f"{unused}spare gate inputs on their group's tie net, outputs open")
+    checks.judge(flops, f"{unused}spare flip-flops with D tied, CLK ungated, SE on scan_en, SI and QN in the chains")
+    if used is not None:
+        checks.judge(used_flops, "used spare flip-flops with CLK ungated, SE on scan_en, SI and QN in the chains")
+        checks.judge(unlisted, "every spare connected off its tie net in the used list")
 
 
-def check_flop(inst, tie_net):
+# A used flip-flop keeps its clock and scan connections. Its D and the loads
+# of its QN outside the chain are the ECO's, held to the used list.
+def check_flop(inst, tie_net, used=False):
     problems = []
     pins = {iterm.getMTerm().getName(): iterm for iterm in inst.getITerms()}
-    if "D" not in pins or net_id(pins["D"]) != tie_net.getId():
+    if not used and ("D" not in pins or net_id(pins["D"]) != tie_net.getId()):
         problems.append(f"D is not on {tie_net.getName()}")
 
     # The clock may pass the tree's buffers, never a clock gate.
@@ -373,14 +527,42 @@ def check_flop(inst, tie_net):
         problems.append(f"SI: {error}")
 
     try:
-        scan_loads(pins["QN"].getNet())
+        scan_loads(pins["QN"].getNet(), others=[] if used else None)
     except (Broken, KeyError) as error:
         problems.append(str(error))
     return problems
 
 
+def row_sites(block, units):
+    xs = []
+    ys = []
+    for row in block.getRows():
+        site = row.getSite()
+        origin_x, origin_y = row.getOrigin()
+        count = row.getSiteCount()
+        xs.append(origin_x + numpy.arange(count) * row.getSpacing() + site.getWidth() / 2)
+        ys.append(numpy.full(count, origin_y + site.getHeight() / 2))
+    if not xs:
+        raise Failure("the database has no rows")
+    return numpy.concatenate(xs) / units, numpy.concatenate(ys) / units
+
+
+def farthest(xs, ys, centres):
+    worst = -1.0
+    where = (0.0, 0.0)
+    for start in range(0, len(xs), CHUNK):
+        x = xs[start:start + CHUNK, None]
+        y = ys[start:start + CHUNK, None]
+        nearest = numpy.min((x - centres[:, 0]) ** 2 + (y - centres[:, 1]) ** 2, axis=1)
+        index = int(numpy.argmax(nearest))
+        if nearest[index] > worst:
+            worst = float(nearest[index])
+            where = (float(x[index, 0]), float(y[index, 0]))
+    return worst ** 0.5, where
+
+
 # Group centres from the cells as placed, every site of every row.
-def check_distance(block, units, found, checks):
+def check_distance(block, units, found, used, checks):
     boxes = {}
     for name, inst in found.items():
         match = SPARE_NAME.match(name)
@@ -392,38 +574,35 @@ def check_distance(block, units, found, checks):
                                  max(high_x, box.xMax()), max(high_y, box.yMax()))
     if not boxes:
         raise Failure("the database holds no spare group")
-    centres = numpy.array([((low_x + high_x) / 2, (low_y + high_y) / 2)
-                           for low_x, low_y, high_x, high_y in boxes.values()]) / units
+    centres = {group: ((low_x + high_x) / 2 / units, (low_y + high_y) / 2 / units)
+               for group, (low_x, low_y, high_x, high_y) in boxes.items()}
 
-    xs = []
-    ys = []
-    for row in block.getRows():
-        site = row.getSite()
-        origin_x, origin_y = row.getOrigin()
-        count = row.getSiteCount()
-        xs.append(origin_x + numpy.arange(count) * row.getSpacing() + site.getWidth() / 2)
-        ys.append(numpy.full(count, origin_y + site.getHeight() / 2))
-    if not xs:
-        raise Failure("the database has no rows")
-    xs = numpy.concatenate(xs) / units
-    ys = numpy.concatenate(ys) / units
-
-    worst = -1.0
-    where = (0.0, 0.0)
-    for start in range(0, len(xs), CHUNK):
-        x = xs[start:start + CHUNK, None]
-        y = ys[start:start + CHUNK, None]
-        nearest = numpy.min((x - centres[:, 0]) ** 2 + (y - centres[:, 1]) ** 2, axis=1)
-        index = int(numpy.argmax(nearest))
-        if nearest[index] > worst:
-            worst = float(nearest[index])
-            where = (float(x[index, 0]), float(y[index, 0]))
-    worst = worst ** 0.5
-
+    xs, ys = row_sites(block, units)
+    worst, where = farthest(xs, ys, numpy.array(list(centres.values())))
     print(f"      {len(block.getRows())} rows, {len(xs)} sites, {len(centres)} group centres")
     problems = [] if worst <= REACH else [f"{worst - REACH:.3f} um over the limit"]
     checks.judge(problems, f"worst distance from a row site to a group centre {worst:.3f} um "
                            f"at ({where[0]:.3f}, {where[1]:.3f}), limit {REACH} um")
+
+    # Reach of the next change: groups that still hold an unused cell of a kind
+    listed = used or {}
+    free   = defaultdict(set)
+    for name in found:
+        match = KIND_NAME.match(name)
+        if match and name not in listed:
+            free[match.group(2)].add(match.group(1))
+    measured = {tuple(sorted(centres)): (worst, where)}
+    print("      worst distance from a row site to a group with an unused cell, by kind")
+    print(f"      {'kind':<8}{'groups':>7}{'um':>9}  at")
+    for kind, _, _ in MIX:
+        groups = tuple(sorted(free[kind] & set(centres)))
+        if not groups:
+            print(f"      {kind:<8}{0:>7}{'-':>9}  no unused cell left")
+            continue
+        if groups not in measured:
+            measured[groups] = farthest(xs, ys, numpy.array([centres[group] for group in groups]))
+        distance, site = measured[groups]
+        print(f"      {kind:<8}{len(groups):>7}{distance:>9.3f}  ({site[0]:.3f}, {site[1]:.3f})")
     return worst
 
 
@@ -435,19 +614,25 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--db", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--used")
     options = parser.parse_args()
 
     groups, spares = read_report(Path(options.report))
+    used = read_used(Path(options.used)) if options.used else None
     db, block = read_database(Path(options.db))
     units = db.getTech().getDbUnitsPerMicron()
-    print(f"spare_cells: {options.db} against {options.report}, {len(groups)} groups, {len(spares)} spares")
+    print(f"spare_cells: {options.db} against {options.report}, {len(groups)} groups, {len(spares)} spares"
+          + (f", {len(used)} used in {options.used}" if used is not None else ""))
 
     checks = Checks()
     check_outline(block, units, checks)
     check_places(block, units, spares, checks)
     found = check_counts(block, groups, spares, checks)
-    check_connections(block, spares, checks)
-    worst = check_distance(block, units, found, checks)
+    check_mix(spares, found, checks)
+    if used is not None:
+        check_used(block, spares, used, checks)
+    check_connections(block, spares, used, checks)
+    worst = check_distance(block, units, found, used, checks)
 
     verdict = "PASS" if checks.failed == 0 else "FAIL"
     print(f"RESULT spare_cells {worst:.3f} {REACH} {verdict}")

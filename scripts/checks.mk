@@ -60,11 +60,15 @@ check-power:
 	  POWER_RUNS="workload idle load25" $(CHECKS_OPENROAD) scripts/power_groups.tcl > $(CHECKS_WORK)/power/groups.log
 	grep '^POWER' $(CHECKS_WORK)/power/groups.log
 
-# Spare cells of the checked database against the spare stage's report
-CHECKS_SPARE_REPORT ?= build/flow/reports/asap7/coloane_red/base/spare_cells.rpt
+# Spare cells of the checked database against the spare stage's report, and
+# against the ECO's list of used spares when one is given
+CHECKS_SPARE_REPORT   ?= build/flow/reports/asap7/coloane_red/base/spare_cells.rpt
+CHECKS_SPARE_USED     ?=
+CHECKS_SPARE_USED_ARG  = $(if $(CHECKS_SPARE_USED),--used $(CHECKS_SPARE_USED))
 
 check-spares:
-	timeout 1200 openroad -python -no_init -exit scripts/check_spares.py --db $(CHECKS_DB) --report $(CHECKS_SPARE_REPORT)
+	timeout 1200 openroad -python -no_init -exit scripts/check_spares.py --db $(CHECKS_DB) --report $(CHECKS_SPARE_REPORT) \
+	  $(CHECKS_SPARE_USED_ARG)
 
 # Classes of the ECO router's last markers, each checked again on the written
 # database by the router's own checker. Not part of own-checks: it takes
