@@ -234,5 +234,8 @@ cases:
 
 FORCE:
 
+# Release 1.4, a metal-only ECO on release 1.3
+include eco/status.mk
+
 -include ci.mk
 
