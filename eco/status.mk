@@ -63,3 +63,78 @@ $(R14_KEYS)/synth.done: $(R14_KEYS)/synth.key
 	touch $@
 
 status-synth: $(R14_KEYS)/synth.done
+
+# =============================================================================
+# Metal-only ECO on release 1.3's final database
+# =============================================================================
+
+R14_WORK     := $(R14)/eco
+R14_START    := $(ECO_RESULTS)
+R14_SPARES   := $(WORK_HOME)/reports/asap7/coloane_red/base/spare_cells.rpt
+
+R14_ECO_INPUTS = flow/status_eco.sh flow/status_patch.v flow/status_boundary.tsv flow/status_map.py \
+                 flow/status_bind.py flow/status_paths.tcl flow/status_route.sh flow/status_report.py \
+                 $(wildcard flow/status_route*.tcl flow/status_route*.py) scripts/compare_wires.py \
+                 constraints/func.sdc constraints/shift.sdc flow/backend.mk
+
+# The ECO starts from whatever release 1.3 database is there, so that working
+# runs need no release 1.3 rebuild. make signoff builds that database first.
+$(R14_KEYS)/eco.key: FORCE
+	@test -s $(R14_START)/6_final.odb || { echo "status.mk: no release 1.3 database in $(R14_START)"; exit 1; }
+	$(call write_key,$(R14_START)/6_final.odb $(R14_START)/6_final.sdc $(R14_SPARES) $(R14_ECO_INPUTS),$(DONT_USE))
+
+$(R14_KEYS)/eco.done: $(R14_KEYS)/eco.key
+	rm -rf $(R14_WORK) $(R14_RESULTS) $(R14_REPORTS)
+	ORFS="$(ORFS_BACKEND)" START=$(R14_START) WORK=$(R14_WORK) RESULTS=$(R14_RESULTS) REPORTS=$(R14_REPORTS) \
+	  SPARE_REPORT=$(R14_SPARES) TMPDIR=/tmp bash flow/status_eco.sh
+	touch $@
+
+status-eco: $(R14_KEYS)/eco.done
+
+# =============================================================================
+# Sign-off of the ECO
+# =============================================================================
+
+# Own checks of the ECO database, with the patched RTL for the four-state
+# reset run, in a folder of their own
+R14_CHECKS = CHECKS_RESULTS=$(R14_RESULTS) CHECKS_WORK=build/checks/status CHECKS_DESIGN=$(R14_JSON) \
+             CHECKS_SPARE_USED=$(R14_REPORTS)/7_status_spares.tsv
+
+# The ECO's wall time, from its own report, against its target
+R14_ECO_MINUTES := 30
+
+.PHONY: check-status-eco check-status-gds check-status-lef
+
+check-status-eco:
+	@awk -v limit=$(R14_ECO_MINUTES) '/^wall time/ { found = 1; minutes = $$3 } /^status_eco: PASS/ { pass = 1 } \
+	  END { if (!found || !pass) { print "check-status-eco: no passing ECO report"; exit 1 } \
+	        printf "check-status-eco: ECO wall time %.1f min, target %d min\n", minutes, limit; exit minutes > limit }' \
+	  $(R14_REPORTS)/7_status_eco.rpt
+	@grep -q "^compare_wires: PASS" $(R14_REPORTS)/7_status_wires.rpt || { echo "check-status-eco: wiring comparison did not pass"; exit 1; }
+
+# Layers of release 1.4's GDS that differ from release 1.3's: metal and via
+# layers only, listed as the change's mask set
+R14_VIEWS   := $(R14)/views
+R13_VIEWS   := $(R14)/views_1_3
+R14_COMPARE := $(R14)/compare
+R14_PYTHON   = timeout 600 $(or $(PYTHON_EXE),python3)
+
+check-status-gds:
+	@mkdir -p $(R14_COMPARE)
+	@$(R14_PYTHON) scripts/compare_gds.py $(R14_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds \
+	  --report $(R14_COMPARE)/gds.rpt --threads 4 > $(R14_COMPARE)/gds.log 2>&1; status=$$?; \
+	grep -E '^compare_gds: (differing|mask|FAIL)|^RESULT' $(R14_COMPARE)/gds.log; \
+	test $$status -eq 0 || echo "check-status-gds: failed ($$status), see $(R14_COMPARE)/gds.log"; exit $$status
+
+# Release 1.3's abstract is written again from its database, because
+# build/views holds whichever release last ran the views.
+check-status-lef:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(R14_VIEWS)/coloane_red.lef \
+	  VIEWS_RESULTS=$(R14_RESULTS) VIEWS_OUT=$(R14_VIEWS)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(R13_VIEWS)/coloane_red.lef \
+	  VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_OUT=$(R13_VIEWS)
+	@mkdir -p $(R14_COMPARE)
+	@$(R14_PYTHON) scripts/compare_lef.py $(R14_VIEWS)/coloane_red.lef $(R13_VIEWS)/coloane_red.lef \
+	  > $(R14_COMPARE)/lef.rpt 2>&1; status=$$?; \
+	grep -E '^compare_lef: (DIFF|FAIL)|^RESULT' $(R14_COMPARE)/lef.rpt; \
+	test $$status -eq 0 || echo "check-status-lef: failed ($$status), see $(R14_COMPARE)/lef.rpt"; exit $$status

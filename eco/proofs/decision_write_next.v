@@ -1,0 +1,22 @@
+// =============================================================================
+// decision_write_next.v : next state of decision == DECIDE_WRITE
+// =============================================================================
+
+// own_state is the register whose D pin is under proof. A register with this
+// next state and a reset value of 0 holds (decision == DECIDE_WRITE).
+module decision_write_next (
+  input  \reset.rst ,
+  input  \table_unit.decide_stage ,
+  input  \ingress.flit_type[0] ,
+  input  \ingress.flit_type[1] ,
+  input  \ingress.flit_release ,
+  input  own_state,
+  output value
+);
+
+  wire [1:0] kind  = {\ingress.flit_type[1] , \ingress.flit_type[0] };
+  wire       write = (kind == 2'd1) & ~\ingress.flit_release ;
+
+  assign value = ~\reset.rst  & (\table_unit.decide_stage  ? write : own_state);
+
+endmodule
