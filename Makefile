@@ -206,10 +206,11 @@ bench:
 # Sign-off
 # =============================================================================
 
-# The full run to the ECO database, its sign-off, the own checks and the
-# hand-off views. Every part runs; the target fails if any of them failed.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
-# figures.
+# Release 1.3's full run to its ECO database, its sign-off, own checks and
+# views, then release 1.4's metal-only ECO on that database with its own
+# sign-off, checks and the hand-off views (eco/status.mk). Every part runs;
+# the target fails if any of them failed. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv after a change that moves the figures.
 SIGNOFF_OUT  := build/signoff/coloane_red
 SIGNOFF_ARGS ?=
 
@@ -219,7 +220,8 @@ signoff: eco
 	@status=0; \
 	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECKS_RESULTS=$(ECO_RESULTS) || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_OUT=$(R13_VIEWS) || status=1; \
+	$(MAKE) --no-print-directory status-signoff || status=1; \
 	exit $$status
 
 # =============================================================================

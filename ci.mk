@@ -2,7 +2,7 @@
 # ci.mk : continuous integration targets
 # =============================================================================
 
-CI_STEPS = ci-cases ci-function ci-flow
+CI_STEPS = ci-cases ci-function ci-status ci-flow
 
 .PHONY: ci $(CI_STEPS)
 
@@ -24,6 +24,10 @@ ci-cases:
 # Lock, design, bench, coverage and mutants
 ci-function:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+# The same on release 1.4's patched copy
+ci-status: status-src
+	signoff run $(R14_SIGNOFF) --only design,bench,coverage,mutants --out build/signoff/ci-status
 
 # Synthesis through global placement, with the early sign-off and floorplan checks
 ci-flow:

@@ -100,8 +100,12 @@ status-eco: $(R14_KEYS)/eco.done
 R14_CHECKS = CHECKS_RESULTS=$(R14_RESULTS) CHECKS_WORK=build/checks/status CHECKS_DESIGN=$(R14_JSON) \
              CHECKS_SPARE_USED=$(R14_REPORTS)/7_status_spares.tsv
 
-# The ECO's wall time, from its own report, against its target
+# The ECO's wall time, from its own report, against its target, and the
+# spares it uses. The count is the first mapped patch's: 18 gates and the two
+# status flip-flops, with the upper address decode, the READ-qualified read
+# bits, write_strobe and a reset net taken from release 1.3's netlist.
 R14_ECO_MINUTES := 30
+R14_SPARES_USED := 20
 
 .PHONY: check-status-eco check-status-gds check-status-lef
 
@@ -111,11 +115,13 @@ check-status-eco:
 	        printf "check-status-eco: ECO wall time %.1f min, target %d min\n", minutes, limit; exit minutes > limit }' \
 	  $(R14_REPORTS)/7_status_eco.rpt
 	@grep -q "^compare_wires: PASS" $(R14_REPORTS)/7_status_wires.rpt || { echo "check-status-eco: wiring comparison did not pass"; exit 1; }
+	@used=$$(grep -v '^#' $(R14_REPORTS)/7_status_spares.tsv | cut -f1 | sort -u | wc -l); \
+	echo "check-status-eco: $$used spares used, target $(R14_SPARES_USED)"; test $$used -eq $(R14_SPARES_USED)
 
 # Layers of release 1.4's GDS that differ from release 1.3's: metal and via
 # layers only, listed as the change's mask set
-R14_VIEWS   := $(R14)/views
-R13_VIEWS   := $(R14)/views_1_3
+R14_VIEWS   := build/views
+R13_VIEWS   := build/views_1_3
 R14_COMPARE := $(R14)/compare
 R14_PYTHON   = timeout 600 $(or $(PYTHON_EXE),python3)
 
@@ -138,3 +144,14 @@ check-status-lef:
 	  > $(R14_COMPARE)/lef.rpt 2>&1; status=$$?; \
 	grep -E '^compare_lef: (DIFF|FAIL)|^RESULT' $(R14_COMPARE)/lef.rpt; \
 	test $$status -eq 0 || echo "check-status-lef: failed ($$status), see $(R14_COMPARE)/lef.rpt"; exit $$status
+
+# The ECO and its sign-off alone, from an existing release 1.3 database
+status-signoff: status-src status-synth status-eco
+	@status=0; \
+	signoff run $(R14_SIGNOFF) --out $(R14_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks $(R14_CHECKS) || status=1; \
+	for check in check-status-eco check-status-gds check-status-lef; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	$(MAKE) --no-print-directory views || status=1; \
+	exit $$status

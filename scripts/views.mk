@@ -2,8 +2,8 @@
 # views.mk : hand-off views of the block for the switch top
 # =============================================================================
 
-# Inputs: the final database of the sign-off ECO, and its GDS.
-VIEWS_RESULTS ?= build/flow/results/asap7/coloane_red/eco
+# Inputs: release 1.4's final database, and its GDS.
+VIEWS_RESULTS ?= build/flow/results/asap7/coloane_red/status
 VIEWS_DB      ?= $(VIEWS_RESULTS)/6_final.odb
 VIEWS_GDS     ?= $(VIEWS_RESULTS)/6_final.gds
 VIEWS_OUT     ?= build/views
