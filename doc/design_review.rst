@@ -466,3 +466,130 @@ The status is that of the release run ``signoff-1.3`` at commit
        specification, section 12.7 (+902.9 ps at SS)
      - Passes (run ``signoff-1.3``: every spare gate SLVT x2, the
        buffer x4)
+
+7 Release 1.4 findings
+======================
+
+The plan for release 1.4, the ``RELEASE_STATUS`` register as a metal-only
+ECO on release 1.3's layout (Coloane-RED specification, section 4.4), was
+reviewed and five findings came back, M1 to M5 in the table below. Two
+points of the same review were folded into the ECO and the spare check, and
+they are listed as M6 and M7. Every check named here runs in ``make
+signoff``, and each status stays planned until release 1.4's run
+``signoff-1.4`` has passed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - M1
+     - The touched nets were to be routed by the incremental detailed
+       router on the patched database. That router moves the wires of
+       neighbouring nets and clock trunks whatever their wire type or
+       dont_touch, and nothing in the plan kept a clock wire in place or
+       counted the nets whose wiring changed. A moved clock wire changes
+       the skew of release 1.3's signed-off tree unseen
+     - High
+     - Only the touched nets are routed, in a scratch session read from
+       the DEF in which every clock net and every untouched net is held as
+       a special net, and their new wires are spliced back into the
+       patched database (``flow/status_route*.py``). In the ECO stage
+       ``scripts/compare_wires.py`` compares the wiring of every clock net
+       and every untouched net with release 1.3's, and ``make signoff``
+       fails on a clock net or an untouched net that differs
+       (``check-status-eco``)
+     - Wiring comparison of the ECO (``7_status_wires.rpt``),
+       ``make check-status-eco``
+     - Planned, ``make signoff`` in run ``signoff-1.4``
+   * - M2
+     - The plan timed the new paths at the wrong corners. Setup is signed
+       off at SS and hold at SS and FF, in both modes, and release 1.3
+       keeps only +2.3 ps of hold at FF (run ``signoff-1.3``), so a cut or
+       newly loaded pin could lose hold where the plan did not time it
+     - High
+     - The ECO times setup and hold at SS and FF in func and shift, one
+       corner a session (``flow/status_paths.tcl``, eight sessions). Its
+       report holds a table of every new path and every path through a cut
+       or loaded pin, before and after the change, and fails on a negative
+       slack (``7_status_eco.rpt``). Sign-off times the ECO's database
+       with ``signoff/coloane_red_status.toml``
+     - ECO path table, ``make check-status-eco``, sign-off's timing of the
+       ECO's database
+     - Planned, ``make signoff`` in run ``signoff-1.4``
+   * - M3
+     - A tap on a net with little setup slack was to be isolated by a
+       spare BUFx4. The buffer stands in a spare group up to 15 um away,
+       so the wire to it still loads the net's driver, and a metal-only
+       change cannot resize that driver. Such a tap cannot be isolated
+     - Medium
+     - Before mapping, every tapped or cut net is listed with its setup
+       slack at SS in func on release 1.3's extracted database, and the
+       ECO fails if one has less than 25 ps (``flow/status_report.py``)
+     - Tap table of the ECO report (``7_status_eco.rpt``)
+     - Planned, ``make signoff`` in run ``signoff-1.4``
+   * - M4
+     - The plan built the address compare and the read path from
+       registers alone, a patch of about 45 gates. That is more than the
+       two or three groups near the registers hold. The compare from the
+       32 ``flit_group`` registers alone maps to 48 gates, which need at
+       least 9 groups
+     - Medium
+     - Existing nets are proved by SAT on release 1.3's netlist
+       (``scripts/prove_nets.py``, ``eco/proofs``), run by the ECO stage
+       before mapping. No net carries ``read_value[b]``, so the patch
+       takes ``READ & ~read_value[b]`` (``_21121_``, ``_21098_``) and cuts
+       the one copy-mux pin that each drives. The upper address decode
+       ``_21036_`` (``flit_group[31:5]`` and ``flit_group[3]`` low) and
+       ``_20893_`` (``flit_group[2:0]`` = 3'b010) cut the compare from 31
+       gates to 3. The mapped patch is 18 gates and 2 flip-flops in 3
+       groups. ``make check-status-eco`` holds the count
+       (``R14_SPARES_USED`` = 20), and the sign-off configuration of
+       release 1.4 gives it. The compare stays in the read cycle, and its
+       slack in the path table decides whether it needs a stage earlier
+     - Net proofs of the ECO stage, spare count in
+       ``make check-status-eco``, ECO path table
+     - Planned, ``make signoff`` in run ``signoff-1.4``
+   * - M5
+     - The spare gates, the tie cells and the tie nets are dont_touch, and
+       OpenDB refuses to connect or disconnect a pin of a dont_touch
+       instance or net (ODB-0370, ODB-0372). A binding that reconnects the
+       spares as they stand stops at the first pin
+     - High
+     - ``flow/status_bind.py`` clears dont_touch on exactly the spares that
+       it binds and on their tie nets, reconnects them and sets it again.
+       The spare check on release 1.4's database expects dont_touch on
+       every spare gate and tie cell, used or not, and on every used
+       spare, and holds the connections of each used spare to the ECO's
+       list (``7_status_spares.tsv``)
+     - Spare check with the ECO's used list, in the own checks of
+       ``make signoff``
+     - Planned, ``make signoff`` in run ``signoff-1.4``
+   * - M6
+     - The spare check held each group to the mix that most groups of the
+       report share and each spare to the report's master. A master
+       swapped by the spare stage itself, in the report and the database
+       alike, would pass
+     - Medium
+     - The spare check holds the kinds and masters of every group, in the
+       report and in the database, to the table of Coloane-RED
+       specification, section 8.4
+     - Spare check on release 1.3's final database with one master
+       swapped, and on release 1.4's database
+     - Fails on the swapped master as required. On release 1.4's
+       database planned, ``make signoff`` in run ``signoff-1.4``
+   * - M7
+     - A timing session that reads both corners' Liberty gives mixed-corner
+       figures. The threshold-voltage step of release 1.3's ECO, which
+       reads both, reported -3.9 ps of hold on 8 endpoints, where sign-off,
+       one corner a session, reads +2.3 ps at FF (run ``signoff-1.3``)
+     - Medium
+     - The ECO's timing reads one corner's Liberty a session, as sign-off
+       does (``flow/status_paths.tcl``)
+     - ECO path table against sign-off's timing of the same database
+     - Planned, ``make signoff`` in run ``signoff-1.4``

@@ -13,6 +13,10 @@ timed as driven by a BUFx4_ASAP7_75t_R, and the outputs drive 5 fF. The
 budgets in the tables below are the external delays of the constraints, taken
 from the edge of ``clk`` in the block's clock domain.
 
+Release 1.4 adds no port, pin, clock or mode. Its LEF abstract and every pin,
+with its layer and place, are those of release 1.3 (Coloane-RED integration
+notes, section 9.3).
+
 1.1 West edge
 -------------
 
@@ -363,6 +367,14 @@ The registers are listed below. An address matches only if all 32 bits of
      - none
      - A write frees the entry of the open group whose ID is
        ``ing_data[31:0]`` (section 4.3). Reads return 0
+   * - 0x12
+     - ``RELEASE_STATUS``
+     - RO [0], W1C [1]
+     - 0
+     - From release 1.4. Bit 0 (``HIT``) is 1 when the most recent release
+       hit. Bit 1 (``MISSED``) is set by every release that misses and
+       cleared by a write with ``ing_data[1]`` set (Coloane-RED
+       specification, section 4.4)
    * - 0x20
      - ``RESULT_COUNT``
      - RO [15:0]

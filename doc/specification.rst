@@ -391,12 +391,128 @@ A release issues like a configuration write. It takes one issue slot and
 sends no rows, so it is a bubble to forwarding (section 3.3), and it
 produces no egress beat. After a hit, the next contribution on the slot
 allocates and loads its own widened elements, as every first contribution
-does.
+does. From release 1.4 the outcome of each release is also registered in
+``RELEASE_STATUS`` (section 4.4).
 
 The release logic holds 13 register bits in the RTL, which are the 12
 ``release_flag`` bits and ``flit_release``. Synthesis gives it 14
 flip-flops, one more than the RTL bits, because the decision register is
 recoded one-hot and ``DECIDE_RELEASE`` takes a state bit of its own.
+
+4.4 Release status
+------------------
+
+``RELEASE_STATUS`` at 0x12 reports the outcome of releases, so that
+firmware can see whether a release freed an entry. It is release 1.4's
+change on release 1.3's layout. Releases before 1.4 read 0x12 as 0 and
+ignore a write to it.
+
+The fields of the register are listed below. Both bits are 0 after reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 10 68
+
+   * - Bits
+     - Name
+     - Access
+     - Meaning
+   * - 0
+     - ``HIT``
+     - RO
+     - 1 when the most recent ``RELEASE`` hit and freed an entry. 0 when it
+       missed, or when no release has been decided since reset
+   * - 1
+     - ``MISSED``
+     - W1C
+     - Set by every ``RELEASE`` that misses. Cleared by a write to 0x12
+       with ``ing_data[1]`` set. A write with ``ing_data[1]`` clear changes
+       nothing
+   * - 31:2
+     -
+     - RO
+     - Read as 0
+
+A write to 0x12 leaves ``HIT`` as it is, whatever its bit 0, and produces no
+egress beat. A read returns the two bits in one beat of kind 3, as for any
+register.
+
+Both bits are registered where the decision of the release acts, at the end
+of cycle 3 (section 3.1). This is the clock edge at which ``OPEN_GROUPS``
+changes for the same release, so a read sees the outcome of a release in
+``HIT`` and ``MISSED`` exactly when it sees that release move
+``OPEN_GROUPS``, in arrival order. A release and a write to 0x12 never
+decide together, because each packet takes an issue slot of its own and
+decides in its own cycle. A write that clears ``MISSED`` behind a release
+that missed therefore leaves it at 0, and a release that misses behind the
+write leaves it at 1.
+
+A release of a group whose contribution is still staged or on its way hits
+as before (Coloane-RED plan review, section 5, finding E2). ``HIT`` reports
+that decision only. It does not show that the group was idle, and the rule
+of Coloane-RED interface, section 4.3 still applies.
+
+The table below gives the effect of each event on the two bits and on
+``OPEN_GROUPS``. Contributions, other register writes and reads leave both
+bits as they are. A release of group 0x12 is a release like any other, and
+a contribution to group 0x12 or a read of 0x11 does not touch the register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Event
+     - ``HIT``
+     - ``MISSED``
+     - ``OPEN_GROUPS``
+   * - ``RELEASE`` that hits
+     - 1
+     - Unchanged
+     - One less
+   * - ``RELEASE`` that misses
+     - 0
+     - 1
+     - Unchanged
+   * - Write to 0x12 with bit 1 set
+     - Unchanged
+     - 0
+     - Unchanged
+   * - Write to 0x12 with bit 1 clear
+     - Unchanged
+     - Unchanged
+     - Unchanged
+   * - ``FLUSH``
+     - Unchanged
+     - Unchanged
+     - 0
+   * - Reset
+     - 0
+     - 0
+     - 0
+
+In the RTL the bits are ``release_hit`` and ``release_missed`` in
+``config_regs``. At a ``DECIDE_RELEASE`` decision ``release_hit`` takes
+``complete``, and ``release_missed`` is set when ``complete`` is clear. A
+write strobe to 0x12 with ``write_data[1]`` set clears ``release_missed``.
+The read mux returns ``{30'd0, release_missed, release_hit}`` at 0x12.
+
+Release 1.4 is built by a metal-only ECO on release 1.3's final layout. Its
+logic is made of spare cells of section 8.4 alone, and no cell is added,
+removed, resized or moved, so only metal and via layers change. The two
+bits sit on two spare flip-flops, which are on the ungated register clock
+and load at every edge. The hold mux and the synchronous reset of each bit
+are therefore built into its D logic. The patch takes a net of release 1.3
+wherever one carries a term that it needs, and each such net is proved
+against its function on release 1.3's netlist before mapping. These are the
+decode of ``flit_group[31:5]`` and ``flit_group[3]`` low, the decode of
+``flit_group[2:0]`` equal to 3'b010, the configuration write strobe and a
+net of the internal reset tree. No net of release 1.3 carries a bit of the
+read value alone. The status bits therefore enter the response through the
+nets that carry ``READ & ~read_value[b]`` for bits 0 and 1, each of which
+drives exactly one pin of the egress copy mux. The patch cuts that pin and
+drives it from its own output, which is low, as for a read value bit of 1,
+when the address is 0x12 and the status bit is set. The mapped patch takes
+18 spare gates and the 2 spare flip-flops, 20 spares in three groups.
 
 5 Arithmetic
 ============
@@ -1207,6 +1323,8 @@ cells. The built design has 12,110 flip-flops on 16 chains of 756 or 757
 cells (run ``place-first-rtl``), so a full load takes about 7.6 us at
 100 MHz. The 14 flip-flops of the ``RELEASE`` register and the 132 spare
 flip-flops of section 8.4 bring the count to 12,256, or 766 cells a chain.
+Release 1.4 uses two of the spare flip-flops where they stand in the
+chains, so the chains are unchanged.
 
 12.7 Spare grid and spare paths
 -------------------------------
@@ -1360,6 +1478,17 @@ model. It is selected by a plusarg, and each run is named below by its value.
        expected-count table with mixed group sizes, writes and flushes
        behind a staged first contribution with egress stalled, and the
        contributions after a flush
+   * - ``test=config +then=status``
+     - Release 1.4. The run above, followed in the same simulation by the
+       status case from a power-on reset of its own. ``RELEASE_STATUS``
+       after reset, hits and misses in each format (empty slot, slot held
+       by another group, group completed), writes with bit 1 set and clear,
+       a miss and a clear in adjacent issue slots in either order, other
+       decisions between releases, ``FLUSH``, a release of group 0x12,
+       packets to 0x11 and 0x12 that are not releases, the 32 addresses one
+       bit away from 0x12, resets, and releases in mid-traffic beside flits
+       of other groups, with reads of the register beside reads of
+       ``OPEN_GROUPS``
    * - ``test=backpressure``
      - ``egr_ready`` low for random and long spans, staging full and credits
        stopped, egress order
@@ -1379,11 +1508,20 @@ model. It is selected by a plusarg, and each run is named below by its value.
        1 and 2
 
 Each counterexample found by the models in Protocol models is a case in
-``test=forward``, ``test=errors`` or ``test=config``. Every run passes on the
-RTL (run ``function-1.3``), and on release 1.1's synthesized and routed
-netlists from three random starts and from all ones (``signoff`` gate-level
-check, run ``signoff-eco2``). The table below gives the figures that the RTL
-runs print (run ``function-1.3``).
+``test=forward``, ``test=errors`` or ``test=config``. Release 1.4 runs the
+same twelve runs on a copy of the sources with its patches applied (RTL,
+reference model, case generator, testbench and run list), in which
+``test=config`` is followed by the status case. The status case shares a
+run because the sign-off rules allow at most 12 bench runs. Release 1.3's
+sources stay as they are.
+
+Every run passes on the RTL (run ``function-1.3``), and on release 1.1's
+synthesized and routed netlists from three random starts and from all ones
+(``signoff`` gate-level check, run ``signoff-eco2``). For release 1.4 the
+runs on the patched copy, and sign-off's gate-level runs of its synthesized
+netlist and of the ECO's routed netlist, are part of ``make signoff`` (run
+``signoff-1.4``). The table below
+gives the figures that the RTL runs print (run ``function-1.3``).
 
 .. list-table::
    :header-rows: 1
@@ -1436,7 +1574,39 @@ The project's own scripts measure what ``signoff`` does not, as listed below.
        with D tied, CLK from ``clk`` through buffers only, SE from
        ``scan_en``, SI and QN in the chains, die and core, and the worst
        distance from any row site to its nearest group centre, at most
-       15 um
+       15 um. Every group's kinds and masters, in the report and in the
+       database, against the table of section 8.4. With the ECO's list of
+       used spares (release 1.4), every listed spare dont_touch with
+       exactly its listed pins on the listed nets, every spare that is off
+       its tie net listed, the used flip-flops still clocked from ``clk``
+       with SE, SI and QN as before, and the worst distance from a row
+       site to a group that still holds an unused cell of each kind
+   * - Net proofs
+     - Release 1.4. Each release 1.3 net that the ECO takes, proved by SAT
+       on release 1.3's netlist against its function before mapping. The
+       ECO stops on a net that is not proved
+   * - ECO report
+     - Release 1.4. The setup slack at SS of every net tapped or cut, on
+       release 1.3's extracted database before mapping, at least 25 ps.
+       The spares used and their groups, 20 in all. Setup and hold at SS
+       and FF in both modes, one corner a session, through every new pin,
+       every cut pin and every loaded driver, before and after the ECO,
+       none negative. The ECO's wall time, at most 30 minutes
+   * - Wiring comparison
+     - Release 1.4. The wiring of every net of release 1.4's database
+       against release 1.3's, with clock nets traced from every clock pin
+       back to ``clk``. Fails when a clock net or an untouched net differs,
+       or when a touched net has no wires
+   * - GDS layer comparison
+     - Release 1.4. XOR of every layer of release 1.4's GDS with release
+       1.3's over the flat top cell. Fails when a layer other than a metal
+       or via layer differs, and lists the layers that differ as the
+       change's mask set
+   * - LEF comparison
+     - Release 1.4. Its abstract against release 1.3's, written again from
+       release 1.3's database, statement by statement: header, macro
+       class, size and origin, every pin's statements and port shapes, and
+       the obstructions of each layer. Fails on any difference
    * - Skew and insertion
      - Clock arrival (minimum, mean, maximum) and skew at the ingress port
        registers, the egress output registers, the credit and link-up

@@ -73,8 +73,8 @@ R14_START    := $(ECO_RESULTS)
 R14_SPARES   := $(WORK_HOME)/reports/asap7/coloane_red/base/spare_cells.rpt
 
 R14_ECO_INPUTS = flow/status_eco.sh flow/status_patch.v flow/status_boundary.tsv flow/status_map.py \
-                 flow/status_bind.py flow/status_paths.tcl flow/status_route.sh flow/status_report.py \
-                 $(wildcard flow/status_route*.tcl flow/status_route*.py) scripts/compare_wires.py \
+                 flow/status_bind.py flow/status_paths.tcl flow/status_report.py \
+                 $(wildcard flow/status_route*.py) scripts/prove_nets.py $(wildcard eco/proofs/*.v) scripts/compare_wires.py \
                  constraints/func.sdc constraints/shift.sdc flow/backend.mk
 
 # The ECO starts from whatever release 1.3 database is there, so that working
@@ -95,10 +95,12 @@ status-eco: $(R14_KEYS)/eco.done
 # Sign-off of the ECO
 # =============================================================================
 
-# Own checks of the ECO database, with the patched RTL for the four-state
-# reset run, in a folder of their own
+# Own checks of the ECO database in a folder of their own. The four-state
+# reset runs on its netlist, where the status flip-flops must be known after
+# reset.
 R14_CHECKS = CHECKS_RESULTS=$(R14_RESULTS) CHECKS_WORK=build/checks/status CHECKS_DESIGN=$(R14_JSON) \
-             CHECKS_SPARE_USED=$(R14_REPORTS)/7_status_spares.tsv
+             CHECKS_SPARE_USED=$(R14_REPORTS)/7_status_spares.tsv \
+             CHECKS_RESET_DB=$(R14_RESULTS)/6_final.odb CHECKS_RESET_KNOWN=$(R14_REPORTS)/7_status_flops.txt
 
 # The ECO's wall time, from its own report, against its target, and the
 # spares it uses. The count is the first mapped patch's: 18 gates and the two
@@ -114,7 +116,7 @@ check-status-eco:
 	  END { if (!found || !pass) { print "check-status-eco: no passing ECO report"; exit 1 } \
 	        printf "check-status-eco: ECO wall time %.1f min, target %d min\n", minutes, limit; exit minutes > limit }' \
 	  $(R14_REPORTS)/7_status_eco.rpt
-	@grep -q "^compare_wires: PASS" $(R14_REPORTS)/7_status_wires.rpt || { echo "check-status-eco: wiring comparison did not pass"; exit 1; }
+	@grep -q "^RESULT compare_wires .* PASS$$" $(R14_REPORTS)/7_status_wires.rpt || { echo "check-status-eco: wiring comparison did not pass"; exit 1; }
 	@used=$$(grep -v '^#' $(R14_REPORTS)/7_status_spares.tsv | cut -f1 | sort -u | wc -l); \
 	echo "check-status-eco: $$used spares used, target $(R14_SPARES_USED)"; test $$used -eq $(R14_SPARES_USED)
 

@@ -72,8 +72,11 @@ for corner_mode in "SS func" "SS shift" "FF func" "FF shift"; do
   sessions+=($!)
 done
 
-STATUS_PATCHED_ODB="$root/$WORK/patched.odb" STATUS_TOUCHED="$root/$WORK/touched.txt" \
-  STATUS_ROUTED_ODB="$root/$RESULTS/6_final.odb" bash flow/status_route.sh > "$WORK/route.log" 2>&1
+eval "$ORFS" FLOW_VARIANT=status run RUN_SCRIPT="$root/flow/status_route.py" RUN_LOG_NAME_STEM=7_status_route \
+  STATUS_ROUTE_INPUT="$root/$WORK/patched.odb" STATUS_ROUTE_NETS="$root/$WORK/touched.txt" \
+  STATUS_ROUTE_OUTPUT="$root/$RESULTS/6_final.odb" STATUS_ROUTE_REPORT="$root/$REPORTS/7_status_route.rpt" \
+  STATUS_ROUTE_WORK="$root/$WORK/route" > "$WORK/route.log" 2>&1
+test -s "$RESULTS/6_final.odb"
 
 for session in "${sessions[@]}"; do
   wait "$session"
@@ -94,8 +97,11 @@ for session in "${sessions[@]}"; do
   wait "$session"
 done
 
-# GDS by the flow's own merge step
+# GDS by the flow's own merge step, from the DEF in the variant's own folder
 cp "$START/6_final.sdc" "$RESULTS/6_final.sdc"
+printf 'read_db %s\nwrite_def %s\n' "$RESULTS/6_final.odb" "$RESULTS/6_final.def" > "$WORK/write_def.tcl"
+openroad -no_init -exit "$WORK/write_def.tcl" > "$WORK/write_def.log" 2>&1
+test -s "$RESULTS/6_final.def"
 eval "$ORFS" FLOW_VARIANT=status do-gds > "$WORK/gds.log" 2>&1
 
 # =============================================================================
@@ -103,8 +109,10 @@ eval "$ORFS" FLOW_VARIANT=status do-gds > "$WORK/gds.log" 2>&1
 # =============================================================================
 
 cp "$WORK/used.tsv" "$REPORTS/7_status_spares.tsv"
+awk -F'\t' '$2 ~ /^SDFH/ { print $1 }' "$WORK/used.tsv" | sort -u > "$REPORTS/7_status_flops.txt"
+test -s "$REPORTS/7_status_flops.txt"
 status=0
-python3 scripts/compare_wires.py --start "$START/6_final.odb" --final "$RESULTS/6_final.odb" \
+openroad -python -no_init -exit scripts/compare_wires.py --start "$START/6_final.odb" --final "$RESULTS/6_final.odb" \
   --touched "$WORK/touched.txt" --report "$REPORTS/7_status_wires.rpt" || status=1
 python3 flow/status_report.py --dir "$WORK" --report "$REPORTS/7_status_eco.rpt" \
   --seconds $(( $(date +%s) - started )) || status=1

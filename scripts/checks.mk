@@ -29,8 +29,14 @@ own-checks:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; exit $$status
 
+# The RTL, or the netlist of a database when one is given, with a list of
+# flip-flops that must be known at the end of reset
+CHECKS_RESET_DB    ?=
+CHECKS_RESET_KNOWN ?=
+CHECKS_RESET_ARGS   = $(if $(CHECKS_RESET_DB),--db $(CHECKS_RESET_DB)) $(if $(CHECKS_RESET_KNOWN),--known $(CHECKS_RESET_KNOWN))
+
 check-reset-x:
-	scripts/reset_x_sim --design $(CHECKS_DESIGN) --work $(CHECKS_WORK)/reset_x
+	scripts/reset_x_sim --design $(CHECKS_DESIGN) --work $(CHECKS_WORK)/reset_x $(CHECKS_RESET_ARGS)
 
 # Utilization of the L and the notch keep-outs on the checked database; the
 # synthesis and floorplan databases come from the base variant.

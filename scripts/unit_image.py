@@ -6,6 +6,8 @@
 # Run as: $PYTHON_EXE scripts/unit_image.py build/flow/results/asap7/coloane_red/eco/6_final.def build/pictures
 # An ECO's added cells: --eco-start START.def on the ECO's own DEF
 # Spare cell groups (spares.png) are drawn whenever the DEF has spare cells.
+# A metal-only ECO's used spares and rerouted nets: --used USED.tsv --touched
+# TOUCHED.txt on the ECO's own DEF (status.png)
 
 import argparse
 import os
@@ -790,6 +792,61 @@ def spare_picture(design, sizes, classes, units, width, source):
     return picture, len(groups), cells, flops
 
 
+def status_picture(design, sizes, classes, units, used, touched, width, source):
+    """Used spares and the wires of the rerouted nets over the placed cells."""
+    picture = Picture(design, width, legend_px=250)
+    draw_frame(picture)
+
+    kept = picture.layer(FILL_GREY)
+    spares = picture.layer(0xb0b0b0)
+    for name, kind in classes.items():
+        if SPARE.match(name):
+            spares.insert(cell_box(design, sizes, name))
+        elif kind not in ("physical", "macro"):
+            kept.insert(cell_box(design, sizes, name))
+    draw_macros(picture, sizes, classes, units, filled=False)
+
+    # Wires at least 2 pixels wide, new nets over the tapped and tie nets
+    half_width = max(1, int(1.0 * picture.pixel))
+    created = {name for name in touched if name.startswith("status_eco")}
+    tied = {name for name in touched if name.endswith("_tielo")}
+    existing = set(touched) - created - tied
+    for chosen, color in ((tied, 0x2ca02c), (existing, 0xff7f0e), (created, 0x9467bd)):
+        shapes = picture.layer(color)
+        for wires in design.wires.values():
+            for net_name, xa, ya, xb, yb in wires:
+                if net_name in chosen:
+                    shapes.insert(db.Box(min(xa, xb) - half_width, min(ya, yb) - half_width,
+                                         max(xa, xb) + half_width, max(ya, yb) + half_width))
+
+    least = int(4 * picture.pixel)
+    gates = picture.layer(0xd62728, INK)
+    registers = picture.layer(0x1f77b4, INK)
+    flops = 0
+    for name in used:
+        if name not in design.components:
+            sys.exit(f"unit_image: used spare {name} is not in the DEF")
+        is_flop = design.components[name][0].startswith("SDFH")
+        flops += is_flop
+        center = cell_box(design, sizes, name).center()
+        (registers if is_flop else gates).insert(db.Box(center.x - least, center.y - least,
+                                                        center.x + least, center.y + least))
+    draw_pins(picture)
+    draw_frame(picture, with_notch=False)
+
+    picture.add_legend(f"used spare gate ({len(used) - flops})", 0xd62728, INK)
+    picture.add_legend(f"used spare flip-flop ({flops})", 0x1f77b4, INK)
+    picture.add_legend(f"new net ({len(created)})", 0x9467bd)
+    picture.add_legend(f"tapped or cut net ({len(existing)})", 0xff7f0e)
+    picture.add_legend(f"tie net ({len(tied)})", 0x2ca02c)
+    picture.add_legend("unused spare", 0xb0b0b0)
+    picture.add_legend("placed cells", FILL_GREY)
+    picture.add_legend("SRAM macro", 0xffffff, INK, 1, 2)
+    picture.add_legend("notch (replicator)", NOTCH_GREY, NOTCH_GREY, 9)
+    picture.draw_legend("coloane_red release 1.4 ECO, used spares and rerouted nets", source)
+    return picture, flops
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", type=Path)
@@ -797,6 +854,8 @@ def main():
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--small-width", type=int, default=800)
     parser.add_argument("--eco-start", type=Path, help="DEF that an ECO started from: draws eco.png")
+    parser.add_argument("--used", type=Path, help="used spares of a metal-only ECO: draws status.png")
+    parser.add_argument("--touched", type=Path, help="nets that the metal-only ECO routed again")
     arguments = parser.parse_args()
 
     if not arguments.def_file.is_file():
@@ -842,6 +901,16 @@ def main():
         picture, added, flops = eco_picture(design, sizes, classes, units, start_names, arguments.width, source)
         picture.save(arguments.out_folder / "eco.png")
         print(f"unit_image: {added} cells added by the ECO, {flops} of them flip-flops")
+
+    if arguments.used:
+        if not arguments.touched or not arguments.used.is_file() or not arguments.touched.is_file():
+            sys.exit("unit_image: --used needs an existing used list and --touched list")
+        used = sorted({line.split("\t")[0] for line in arguments.used.read_text().splitlines()
+                       if line and not line.startswith("#")})
+        touched = [line.strip() for line in arguments.touched.read_text().splitlines() if line.strip()]
+        picture, flops = status_picture(design, sizes, classes, units, used, touched, arguments.width, source)
+        picture.save(arguments.out_folder / "status.png")
+        print(f"unit_image: {len(used)} used spares, {flops} of them flip-flops, {len(touched)} nets drawn")
 
     values = sorted(value for row in density for value in row if value > 0)
     if values:
