@@ -30,11 +30,16 @@ def read_table(path):
         if len(fields) != 9:
             raise Failure(f"{path}: cannot read '{line}'")
         kind, name, pin, setup, setup_from, setup_to, hold, hold_from, hold_to = fields
-        rows[(kind, name)] = {"pin": pin, "setup": setup, "hold": hold,
+        rows[(kind, plain(name))] = {"pin": pin, "setup": setup, "hold": hold,
                               "setup_path": f"{setup_from} -> {setup_to}", "hold_path": f"{hold_from} -> {hold_to}"}
     if not rows:
         raise Failure(f"{path} holds no rows")
     return rows
+
+
+# Tcl drops the escapes of bus brackets when it reads a name
+def plain(name):
+    return name.replace("\\", "")
 
 
 def number(text):
@@ -66,7 +71,7 @@ def main():
     for kind, name, port in taps:
         if port == "spare":
             continue
-        row = tap_slack.get((kind, name))
+        row = tap_slack.get((kind, plain(name)))
         if row is None:
             raise Failure(f"no slack for tap {name}")
         slack = number(row["setup"])
@@ -119,15 +124,15 @@ def main():
             text = f"  {role:7} {name.replace(chr(92), ''):44}"
             for corner in CORNERS:
                 for check in ("setup", "hold"):
-                    before = tables[(corner, "before")].get((kind, name), {}).get(check, "absent")
-                    after = tables[(corner, "after")].get((kind, name), {}).get(check, "absent")
+                    before = tables[(corner, "before")].get((kind, plain(name)), {}).get(check, "absent")
+                    after = tables[(corner, "after")].get((kind, plain(name)), {}).get(check, "absent")
                     if before in ("untimed", "absent") and role == "new":
                         before = "new"
                     value = number(after)
                     if value is not None:
                         key = (mode, corner, check)
                         if key not in worst or value < worst[key][0]:
-                            worst[key] = (value, name, tables[(corner, "after")][(kind, name)][check + "_path"])
+                            worst[key] = (value, name, tables[(corner, "after")][(kind, plain(name))][check + "_path"])
                         if value < 0:
                             failures.append(f"{check} {value} ps at {corner} {mode} through {name}")
                     text += f" {before:>8}->{after:>7}"
