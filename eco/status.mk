@@ -97,10 +97,13 @@ status-eco: $(R14_KEYS)/eco.done
 
 # Own checks of the ECO database in a folder of their own. The four-state
 # reset runs on its netlist, where the status flip-flops must be known after
-# reset.
+# reset. Power reads the ECO's own extraction, since the variant's results
+# hold no 6_final.spef; without it the check fell back to placement
+# parasitics in run signoff-1.4 (22.131 mW against 23.571 mW).
 R14_CHECKS = CHECKS_RESULTS=$(R14_RESULTS) CHECKS_WORK=build/checks/status CHECKS_DESIGN=$(R14_JSON) \
              CHECKS_SPARE_USED=$(R14_REPORTS)/7_status_spares.tsv \
-             CHECKS_RESET_DB=$(R14_RESULTS)/6_final.odb CHECKS_RESET_KNOWN=$(R14_REPORTS)/7_status_flops.txt
+             CHECKS_RESET_DB=$(R14_RESULTS)/6_final.odb CHECKS_RESET_KNOWN=$(R14_REPORTS)/7_status_flops.txt \
+             CHECKS_SPEF=$(R14_WORK)/status.spef
 
 # The ECO's wall time, from its own report, against its target, and the
 # spares it uses. The count is the first mapped patch's: 18 gates and the two
