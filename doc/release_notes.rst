@@ -43,6 +43,11 @@ rebuilds each and the commit that declared it.
      - ``signoff-1.3``
      - ``0ecc476``
      - ``ace17ec``
+   * - 1.4
+     - ``RELEASE_STATUS`` as a metal-only ECO on release 1.3's layout
+     - ``signoff-1.4``
+     - ``5950674``
+     - this release's declaring commit
 
 The table below gives the main figures of each release run, with sign-off's
 own extraction. Power is that of the standard cells at TT with the locked
@@ -1056,5 +1061,134 @@ on the 246 windows of the die that the draw left out.
 5 Release 1.4
 =============
 
-Release 1.4 is in progress as a metal-only ECO on release 1.3 that adds the
-``RELEASE_STATUS`` register at 0x12.
+Release 1.4 adds the ``RELEASE_STATUS`` register at 0x12 (Coloane-RED
+specification, section 4.4) as a metal-only ECO on release 1.3's final
+database. The two status bits sit on spare flip-flops, and 18 spare gates
+of three groups hold their logic. No cell was added, removed, resized or
+moved, and only 34 nets were routed again.
+
+5.1 Release run
+---------------
+
+Run ``signoff-1.4`` is ``make signoff SIGNOFF_ARGS=--record`` from an empty
+``build/`` in a clean clone of commit ``5950674`` (141 minutes, exit status
+0). It rebuilt release 1.3 with SIGNOFF PASS (27 passed) and the figures of
+run ``signoff-1.3``, applied the ECO in 8.5 minutes and signed release 1.4
+off with SIGNOFF PASS (28 passed) on ``signoff/coloane_red_status.toml``.
+The record is ``runs/signoff-1.4.rst``, and the ECO's trial on run
+``signoff-1.3``'s database is ``runs/status-eco-trial.rst``.
+
+``signoff run --release`` on both configurations at commit ``a169b6b``,
+which adds the run's ``runs/signoff.csv``, on the run's databases:
+
+.. code-block:: text
+
+   SIGNOFF PASS coloane_red: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       6 of 6 items passed, 151 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS coloane_red_status: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.4 is declared on this run.
+
+5.2 The ECO
+-----------
+
+The patch was mapped by ABC onto the spare kinds of the specification,
+section 8.4. From the 32 ``flit_group`` registers alone the address compare
+came to 48 gates over at least 9 groups. Six nets of release 1.3's netlist
+were proved by SAT to carry the upper address decode, the low address bits,
+``write_strobe``, the inverted internal reset and the READ-qualified read
+value bits, and with them the patch is 18 gates and the two flip-flops in
+groups ``spare_g02``, ``spare_g03`` and ``spare_g15``. Every net that the
+patch taps or cuts had at least 66.3 ps of setup slack at SS. The touched
+nets were routed in scratch sessions with every other net held as a special
+net, in three passes, and no clock net or untouched net changed its wiring.
+
+The table below gives release 1.4's targets and results in run
+``signoff-1.4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 26 34
+
+   * - Target
+     - Bar
+     - Result
+   * - Locked limits and sign-off checks
+     - ``--release`` passing on both configurations
+     - 29 and 30 passed with ``--release`` at ``a169b6b``
+   * - Cells added, removed, resized and moved
+     - 0
+     - 0, 0, 0 and 0
+   * - Spare cells used
+     - the first mapped patch's count, 20
+     - 20 (18 gates, 2 flip-flops)
+   * - Nets rerouted
+     - at most 250
+     - 34
+   * - Clock nets whose wiring differs
+     - 0
+     - 0 (and 0 untouched nets)
+   * - Layers that differ from release 1.3's GDS
+     - metal and via layers only
+     - M1 to M7 and V1 to V6
+   * - LEF abstract
+     - release 1.3's
+     - no difference (``compare_lef.py``)
+   * - Standard-cell power at TT, full load
+     - at most 0.5% above 23.569 mW
+     - 23.571 mW, +0.01% (``make check-power`` on the ECO's extraction, after the run)
+   * - Idle and 25% load ratios
+     - 15% and 40%
+     - 9.99% and 37.38% (the same check)
+   * - Throughput and latency on the patched bench
+     - 4.00 cycles and 11 cycles
+     - 4.00 and 11
+   * - ECO wall time
+     - at most 30 minutes
+     - 8.5 minutes
+
+5.3 Against release 1.3
+-----------------------
+
+The table below compares the two releases of run ``signoff-1.4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Setup WNS func SS / TT / FF (ps)
+     - +6.795 / +142.754 / +209.289
+     - +6.879 / +142.508 / +209.245
+   * - Hold WNS func and shift SS / TT / FF (ps)
+     - +11.276 / +8.772 / +2.293
+     - +11.276 / +8.772 / +2.293
+   * - Port skew (ps)
+     - 27.566
+     - 27.560
+   * - Wire length (um) / vias
+     - 509,828.7 / 731,697
+     - 510,126.7 / 732,152
+   * - Power in sign-off, TT workload, cells and macros (mW)
+     - 97.485
+     - 97.486
+   * - Worst path through a cut pin, setup at SS (ps)
+     - +207.8
+     - +182.1
+   * - Worst hold into a status flip-flop at FF (ps)
+     - ``-``
+     - +30.5
+
+5.4 Open at release
+-------------------
+
+The mask set is thirteen layers, since the scratch route may use every
+layer up to M7. The power check inside the run read placement parasitics
+for release 1.4 (22.131 mW) and is judged on the ECO's extraction instead
+(``runs/signoff-1.4.rst``). The distance from a row site to a group with an
+unused AND2 or OA21 is now 29.440 um, above the 15 um that the grid was
+built for. The open items of release 1.3 in the README stand.

@@ -38,4 +38,6 @@ Run                       Stage        WNS (ps)   TNS (ps)   Hold (ps)   Overflo
 ``spare-place`` 2         global route -          -          -           0          -      -            Spare gates without supply, two spare flip-flops upsized, split groups
 ``spare-place`` 3         placement    +56.5      0          -11.2       0          -      -            Spare stage of the release, ideal clock; 14.80 um worst distance
 ``signoff-1.3``           sign-off ECO +6.8       0          +2.3        -          0      12,012       One clean run at 0ecc476; SIGNOFF PASS, release 1.3, 990 spares
+``status-eco-trial``      status ECO   +6.9       0          +2.3        -          0      -            Metal-only ECO on signoff-1.3's database; 20 spares, 34 nets
+``signoff-1.4``           status ECO   +6.9       0          +2.3        -          0      12,012       One clean run at 5950674; SIGNOFF PASS on both, release 1.4
 ========================= ============ ========== ========== =========== ========== ====== ============ ===================================================
