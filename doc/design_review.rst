@@ -475,8 +475,9 @@ ECO on release 1.3's layout (Coloane-RED specification, section 4.4), was
 reviewed and five findings came back, M1 to M5 in the table below. Two
 points of the same review were folded into the ECO and the spare check, and
 they are listed as M6 and M7. Every check named here runs in ``make
-signoff``, and each status stays planned until release 1.4's run
-``signoff-1.4`` has passed it.
+signoff``. The status is that of release 1.4's run ``signoff-1.4`` at
+commit ``5950674``, which gives SIGNOFF PASS on release 1.3's and release
+1.4's final databases.
 
 .. list-table::
    :header-rows: 1
@@ -506,7 +507,9 @@ signoff``, and each status stays planned until release 1.4's run
        (``check-status-eco``)
      - Wiring comparison of the ECO (``7_status_wires.rpt``),
        ``make check-status-eco``
-     - Planned, ``make signoff`` in run ``signoff-1.4``
+     - Passes (run ``signoff-1.4``). None of the 1,898 clock nets and none
+       of the 59,637 untouched nets differ, and the 34 touched nets were
+       routed again (``RESULT compare_wires 0 0 34 PASS``)
    * - M2
      - The plan timed the new paths at the wrong corners. Setup is signed
        off at SS and hold at SS and FF, in both modes, and release 1.3
@@ -521,7 +524,13 @@ signoff``, and each status stays planned until release 1.4's run
        with ``signoff/coloane_red_status.toml``
      - ECO path table, ``make check-status-eco``, sign-off's timing of the
        ECO's database
-     - Planned, ``make signoff`` in run ``signoff-1.4``
+     - Passes (run ``signoff-1.4``). The table holds no negative slack at
+       SS or FF in either mode. Through a new or cut pin the worst setup is
+       +182.1 ps at SS (cut pin ``_59819_/B``) and the worst hold +30.5 ps
+       at FF. Over all its entries the worst are +60.4 ps of setup at SS on
+       the reset net and +18.3 ps of hold at FF on the scan link out of
+       ``spare_g03_sdfh_1``. Sign-off gives +6.879 ps of setup and
+       +2.293 ps of hold
    * - M3
      - A tap on a net with little setup slack was to be isolated by a
        spare BUFx4. The buffer stands in a spare group up to 15 um away,
@@ -532,7 +541,9 @@ signoff``, and each status stays planned until release 1.4's run
        slack at SS in func on release 1.3's extracted database, and the
        ECO fails if one has less than 25 ps (``flow/status_report.py``)
      - Tap table of the ECO report (``7_status_eco.rpt``)
-     - Planned, ``make signoff`` in run ``signoff-1.4``
+     - Passes (run ``signoff-1.4``). The worst tap has 66.3 ps
+       (``net8139``, the reset net), and every other net 207.8 ps or
+       more
    * - M4
      - The plan built the address compare and the read path from
        registers alone, a patch of about 45 gates. That is more than the
@@ -554,7 +565,10 @@ signoff``, and each status stays planned until release 1.4's run
        slack in the path table decides whether it needs a stage earlier
      - Net proofs of the ECO stage, spare count in
        ``make check-status-eco``, ECO path table
-     - Planned, ``make signoff`` in run ``signoff-1.4``
+     - Passes (run ``signoff-1.4``). All six nets proved, 18 gates and
+       2 flip-flops used in 3 groups (``spare_g02``, ``spare_g03``,
+       ``spare_g15``), and the compare kept in the read cycle with
+       +182.1 ps of setup at SS
    * - M5
      - The spare gates, the tie cells and the tie nets are dont_touch, and
        OpenDB refuses to connect or disconnect a pin of a dont_touch
@@ -569,7 +583,9 @@ signoff``, and each status stays planned until release 1.4's run
        list (``7_status_spares.tsv``)
      - Spare check with the ECO's used list, in the own checks of
        ``make signoff``
-     - Planned, ``make signoff`` in run ``signoff-1.4``
+     - Passes (run ``signoff-1.4``). The spare check passes on release
+       1.4's database with the used list, and the 20 used spares are
+       dont_touch with their 63 listed pins on the listed nets
    * - M6
      - The spare check held each group to the mix that most groups of the
        report share and each spare to the report's master. A master
@@ -581,8 +597,9 @@ signoff``, and each status stays planned until release 1.4's run
        specification, section 8.4
      - Spare check on release 1.3's final database with one master
        swapped, and on release 1.4's database
-     - Fails on the swapped master as required. On release 1.4's
-       database planned, ``make signoff`` in run ``signoff-1.4``
+     - Fails on the swapped master as required (run record Release 1.4
+       checks on bad inputs). Passes on release 1.3's and release 1.4's
+       databases, each group held to the table (run ``signoff-1.4``)
    * - M7
      - A timing session that reads both corners' Liberty gives mixed-corner
        figures. The threshold-voltage step of release 1.3's ECO, which
@@ -592,4 +609,7 @@ signoff``, and each status stays planned until release 1.4's run
      - The ECO's timing reads one corner's Liberty a session, as sign-off
        does (``flow/status_paths.tcl``)
      - ECO path table against sign-off's timing of the same database
-     - Planned, ``make signoff`` in run ``signoff-1.4``
+     - Passes (run ``signoff-1.4``). The ECO's eight sessions, one corner
+       each, find no negative slack in the design, and the worst hold of
+       its table at FF is +18.3 ps. Sign-off gives +2.293 ps of hold at FF
+       on the same database, as on release 1.3

@@ -13,22 +13,28 @@ replicator of the same port is placed in the notch of the L, next to the
 egress pins. The ports, link protocols and registers are specified in
 Coloane-RED interface, and the design in Coloane-RED specification.
 
-Release 1.3 is a new base for the block. The ``RELEASE`` register (0x11,
-section 7) is part of the RTL, and the flow places 66 groups of spare cells
-(section 9), so that release 1.4 can be a functional change of the metal
-layers only. The figures of this datasheet come from release 1.3's release
-run ``signoff-1.3``.
+Release 1.3 made the ``RELEASE`` register (0x11, section 7) part of the
+RTL and placed 66 groups of spare cells (section 9). Release 1.4 adds the
+``RELEASE_STATUS`` register (0x12, Coloane-RED specification, section 4.4)
+on release 1.3's layout as a change of the metal and via layers only. Its
+logic is made of 20 of the spare cells, and every cell of release 1.3 keeps
+its master and its place. The figures of this datasheet come from release
+1.4's release run ``signoff-1.4``.
 
-Run ``signoff-1.3`` was built from an empty ``build/`` at commit
-``0ecc476`` by ``make signoff SIGNOFF_ARGS=--record``. It runs every stage
-to GDS and the sign-off ECO, sign-off, the own checks and ``make views``.
-The final database is
-``build/flow/results/asap7/coloane_red/eco/6_final.odb`` (SHA-256
-``7fadb4ba``), and ``make views`` built the views from it into
-``build/views/``. Sign-off gives SIGNOFF PASS on this database
-(section 11), and every own check of the run passes. Unless a table names
-another run, the figures of this datasheet come from that database and
-those views.
+Run ``signoff-1.4`` was built from an empty ``build/`` at commit
+``5950674`` by ``make signoff SIGNOFF_ARGS=--record``. It rebuilds release
+1.3 to GDS with its sign-off ECO and signs it off, applies release 1.4's ECO
+to release 1.3's final database, signs off the result with
+``signoff/coloane_red_status.toml``, runs the own checks on both databases
+and builds the views of both. Release 1.3's final database is
+``build/flow/results/asap7/coloane_red/eco/6_final.odb``, whose DEF and
+netlist are identical to those of run ``signoff-1.3``. Release 1.4's final
+database is ``build/flow/results/asap7/coloane_red/status/6_final.odb``
+(SHA-256 ``54789efe``). ``make views`` built release 1.4's views into
+``build/views/`` and release 1.3's into ``build/views_1_3/``. Sign-off gives
+SIGNOFF PASS on both databases (section 11). Unless a table names another
+database or run, the figures of this datasheet come from release 1.4's
+database and views.
 
 2 Hand-off views
 ================
@@ -36,15 +42,15 @@ those views.
 ``make views`` builds the views below from the final database and reads
 each one back with the tool that consumes it. A view that cannot be built
 or read stops the target with a non-zero status. The target takes about
-6 minutes when every view is built anew (292 s on the database above), one
-tool session at a time on four threads. ``VIEWS_DB``, ``VIEWS_GDS`` and
-``VIEWS_OUT`` select the database, its GDS and the output folder. The
+6 minutes when every view is built anew (235 s on release 1.4's database),
+one tool session at a time on four threads. ``VIEWS_DB``, ``VIEWS_GDS``
+and ``VIEWS_OUT`` select the database, its GDS and the output folder. The
 database and GDS default to the final database of the sign-off ECO in the
 ``eco`` results folder, and ``VIEWS_RESULTS`` selects another results
-folder.
+folder. Release 1.4's views are built from the ``status`` results folder.
 
-The table below lists the views with what the read-back found on the
-database above (run ``signoff-1.3``).
+The table below lists the views with what the read-back found on release
+1.4's database (run ``signoff-1.4``).
 
 .. list-table::
    :header-rows: 1
@@ -98,10 +104,11 @@ are one extraction under three names, and RC does not change with the
 corner. Only the cell libraries differ between corners. The technology LEF
 gives the cut layers no resistance, so the extraction takes the kit's
 per-cut figures instead: 17.2 ohm for V1 to V3, 11.8 ohm for V4 and V5,
-8.2 ohm for V6 and V7, and 6.3 ohm for V8. The 836 drivers whose nets
-nothing reads carry no parasitics. Of these, 792 are the open outputs of
-the spare gates (section 9), and 44 are unused read-data outputs of the two
-group-table macros (``table_unit``).
+8.2 ohm for V6 and V7, and 6.3 ohm for V8. The 818 drivers whose nets
+nothing reads carry no parasitics. Of these, 774 are the open outputs of
+the unused spare gates (section 9), and 44 are unused read-data outputs of
+the two group-table macros (``table_unit``). Release 1.3 had 836, before
+18 spare gates were put to use.
 
 The project's constraints source a helper that sets every port delay from
 the register nearest the mean clock arrival. The hand-off SDC is those
@@ -111,10 +118,10 @@ left, and the target fails if one is. Every port delay names the clock pin
 of ``ingress.slot[1].beat[79]$_DFF_P_`` as its reference pin, the register
 nearest the mean at SS, TT and FF at once. Sign-off picks one register for
 each corner, so its figures can differ slightly from the hand-off SDC's. On
-this database sign-off gives a setup WNS of +6.8 ps at SS and the hand-off
-SDC +6.7 ps, and both give a hold WNS of +2.3 ps at FF. The file states its
-units (ps, fF), and its driving cells and loads are the block's assumptions
-about the top.
+release 1.4's database sign-off gives a setup WNS of +6.9 ps at SS and
+the hand-off SDC +6.7 ps, and both give a hold WNS of +2.3 ps at FF. The
+file states its units (ps, fF), and its driving cells and loads are the
+block's assumptions about the top.
 
 The kit's clock gates make the fall arc from CLK to GCLK conditional on
 ``(ENA) + (!ENA * SE)``. With the library files as shipped, OpenSTA passes
@@ -137,12 +144,48 @@ carry no derate, no power and no supply pins, and must be timed with a
 propagated clock. The macros have a typical view only, which stands in at
 every corner.
 
+The views of release 1.4 differ from those of release 1.3 as the table
+below gives, by the comparisons of run ``signoff-1.4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - View
+     - Against release 1.3
+   * - GDS
+     - M1 to M7 and V1 to V6 differ, 13 layers. Every other layer is
+       identical, the pin and label layers included (``compare_gds.py``,
+       XOR of the flat top cell)
+   * - LEF
+     - Identical: header, class, size, the 652 pins with their port shapes
+       and the 60 obstruction shapes on 15 layers (``compare_lef.py``, no
+       difference)
+   * - Netlist
+     - The same 61,384 instances (140,507 with the physical cells), with 18
+       spare gates and 2 spare flip-flops connected and 34 nets touched
+   * - SPEF
+     - Extracted again. Only the 34 touched nets have new wiring, and no
+       clock net differs
+   * - SDC
+     - The same commands and values, with the same reference pin
+   * - Liberty
+     - Every value within 0.7 ps of release 1.3's, and the worst of each
+       port group within 0.2 ps (section 5.3)
+
+The mask set of release 1.4 is therefore the 13 masks of M1, V1, M2, V2,
+M3, V3, M4, V4, M5, V5, M6, V6 and M7. No base layer changes, so V0 and
+every layer below it keep release 1.3's masks, and so do V7, M8, V8 and M9.
+The comparison was made against release 1.3 as rebuilt in the same run,
+whose DEF is identical to that of run ``signoff-1.3``.
+
 3 Outline and notch
 ===================
 
 The bounding box is W by H with W = 1.6 H, and the north-east quarter is
 removed for the replicator. The table below gives the shape, from the
-abstract and the database of run ``signoff-1.3``.
+abstract and the database of release 1.4 (run ``signoff-1.4``), which are
+release 1.3's.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +227,8 @@ routing track. Positions are pin centres in um from the south-west corner,
 y on the west and notch edges and x on the south edge. On the notch edge
 the egress pins alternate between M4 and M6. The table is written by
 ``scripts/views/check_lef.tcl`` from the abstract and the database, as
-``build/views/pins.rst`` (run ``signoff-1.3``).
+``build/views/pins.rst`` (run ``signoff-1.4``). Every pin is that of
+release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -434,11 +478,15 @@ the SE pins of every scan flip-flop and clock gate (section 8).
 tree is built of BUFx12f buffers alone and carries no dummy loads. The table
 below gives the clock arrival at the registers from the edge at ``clk``,
 each arrival midway between the early and the late path. SS and FF come
-from the project's clock report on the final database with its SPEF, in the
-own checks of run ``signoff-1.3``. The mean at TT comes from the hand-off
-SDC session of ``make views`` on the same database, and the distance of the
-farthest port register from the mean from sign-off's clock check of that
-run.
+from the project's clock report on release 1.3's final database with its
+SPEF, in the own checks of run ``signoff-1.4``. The ECO leaves the wiring of
+every clock net as it was (section 2). On release 1.4's database the
+hand-off SDC session of ``make views`` finds the same mean at every corner,
+and the table takes its TT figure from there. The distance of the farthest
+port register from the mean comes from sign-off's clock check of release
+1.4. The run's clock report on release 1.4's database read parasitics
+estimated from placement, because the ECO's results hold no SPEF, so its
+figures are not used here.
 
 .. list-table::
    :header-rows: 1
@@ -502,7 +550,7 @@ these figures at the pins, net of its own clock skew to the block.
 The Liberty models give what the registers need in fact. The table below
 gives the setup and hold of each input group against the edge at ``clk``,
 the worst over its bits and both edges, from the models of ``make views``
-(run ``signoff-1.3``).
+(run ``signoff-1.4``).
 Every hold lies below the mean arrival of its corner, by 43.2 ps at the
 least (``egr_ready`` at FF), so an input that keeps to the budget meets it.
 
@@ -518,17 +566,17 @@ least (``egr_ready`` at FF), so an input that keeps to the budget meets it.
      - Setup FF
      - Hold FF
    * - ``ing_valid``
-     - -178.1
+     - -178.0
      - 231.7
      - -141.2
-     - 177.0
+     - 176.9
      - -119.2
      - 147.5
    * - ``ing_first``
      - -175.2
      - 224.3
-     - -139.7
-     - 169.8
+     - -139.6
+     - 169.7
      - -118.3
      - 143.1
    * - ``ing_type``
@@ -592,14 +640,14 @@ least (``egr_ready`` at FF), so an input that keeps to the budget meets it.
      - none
      - -191.6
      - none
-     - -159.3
+     - -159.4
      - none
 
 Figures are in ps. The models hold only the late clock-to-output, so a hold
 check at the top on an output of the model is optimistic, and the budget
 above applies instead. The table below gives the late clock-to-output of
 each output group with 5 fF, the worst over its bits, for the top's setup
-(run ``signoff-1.3``).
+(run ``signoff-1.4``).
 
 .. list-table::
    :header-rows: 1
@@ -610,9 +658,9 @@ each output group with 5 fF, the worst over its bits, for the top's setup
      - TT (ps)
      - FF (ps)
    * - ``ing_credit``
-     - 535.5
-     - 387.8
-     - 307.8
+     - 535.7
+     - 387.9
+     - 307.9
    * - ``ing_link_up``
      - 755.6
      - 535.1
@@ -649,7 +697,7 @@ each output group with 5 fF, the worst over its bits, for the top's setup
 ``make views`` times one port path on the Liberty model at SS and in full
 STA of the netlist with its SPEF, under the clock, uncertainty, case
 analysis and 500 ps input delay of the hand-off SDC, counted from the edge
-at ``clk`` in both. The table below gives the result (run ``signoff-1.3``).
+at ``clk`` in both. The table below gives the result (run ``signoff-1.4``).
 
 .. list-table::
    :header-rows: 1
@@ -750,8 +798,8 @@ staged or on its way (Coloane-RED interface, section 4.3).
 
 Scan is full, with 16 chains whose ports sit on the south edge. The table
 below gives the figures for the switch top's scan controller. The chain
-lengths come from the project's scan shift simulation on the final database
-(run ``signoff-1.3``).
+lengths come from the project's scan shift simulation on release 1.4's
+final database (run ``signoff-1.4``).
 
 .. list-table::
    :header-rows: 1
@@ -777,7 +825,8 @@ lengths come from the project's scan shift simulation on the final database
      - 1 in shift, 0 in function mode
 
 The 132 spare flip-flops of section 9 are in the chains like every other
-scan flip-flop.
+scan flip-flop. Two of them hold the bits of ``RELEASE_STATUS`` in release
+1.4 and keep their places in the chains.
 
 All clock gates are open while ``scan_en`` is high. Each scan flip-flop
 (SDFH) drives the chain from its inverting output, so the data is inverted
@@ -787,8 +836,10 @@ The shift mode times ``scan_en`` as an input with the shift budgets, to all
 12,394 SE pins (12,256 scan flip-flops and 138 clock gates). In sign-off its
 worst setup slack is +6365.1 ps at SS, to
 ``lane[7].adder.stage_a_sum_larger$_DFF_P_/SE``, and every hold check of
-the shift mode passes. On the hand-off views its worst hold slack is
-+32.4 ps at SS and +17.6 ps at FF. ``scan_en`` may therefore change while
+the shift mode passes (run ``signoff-1.4``). On release 1.3's hand-off
+views its worst hold slack is +32.4 ps at SS and +17.6 ps at FF (run
+``signoff-1.3``), and the ECO left the wiring of ``scan_en`` and of every
+SE pin as it was. ``scan_en`` may therefore change while
 ``clk`` runs at the shift clock, within the 3000 ps budgets. The function
 mode holds ``scan_en`` at 0, so no change of ``scan_en`` is timed against
 the 1111 ps clock, and a capture at speed is outside what was timed.
@@ -800,7 +851,8 @@ The block holds 990 spare cells in 66 groups, so that a later fix can be
 made as a change of the metal and via layers only. The flow places them
 after global placement, and they keep their places through the rest of the
 flow. Coloane-RED specification gives their rules in section 8.4 and
-derives their grid in section 12.7.
+derives their grid in section 12.7. Release 1.4 is the first such fix, and
+section 9.4 gives the spares that it uses.
 
 9.1 Cells
 ---------
@@ -866,11 +918,11 @@ and for the block.
      - 990
 
 A spare is named ``spare_gNN_<kind>_<n>`` after its group and kind, for
-example ``spare_g17_nand2_1``. Every input of a spare gate is tied low by
-the tie cell of its group, on the net ``spare_gNN_tielo``, and every gate
-output is left open. The gates and tie cells are fixed in place and marked
-dont_touch, so that no repair step of the flow resizes, moves or removes
-them.
+example ``spare_g17_nand2_1``. Every input of an unused spare gate is tied
+low by the tie cell of its group, on the net ``spare_gNN_tielo``, and every
+output of an unused gate is left open. The gates and tie cells are fixed in
+place and marked dont_touch, so that no repair step of the flow resizes,
+moves or removes them.
 
 The spare flip-flops are clocked from the ungated register clock, which
 reaches its registers through no clock gate, so that a later fix can give a
@@ -892,10 +944,9 @@ grid point, the NAND, NOR and XNOR gates in the row above and the other
 cells in the row below.
 
 Every row site of the L lies within 15 um of the centre of a group. The
-table below gives the worst site in run ``signoff-1.3``. The spare check
-(Coloane-RED specification, section 13.2) is not among the own checks at
-commit ``0ecc476``, and it was run on the final database of the run after
-the run had ended.
+table below gives the worst site in run ``signoff-1.4``. The spare check
+(Coloane-RED specification, section 13.2) is one of the own checks, and
+the run applied it to release 1.3's and release 1.4's final databases.
 
 .. list-table::
    :header-rows: 1
@@ -907,30 +958,140 @@ the run had ended.
    * - Spare stage of the flow, every fifth site
      - 14.80 um
      - (71.47, 115.97)
-   * - Spare check on the final database, all 1,215,442 sites
+   * - Spare check on both final databases, all 1,215,442 sites
      - 14.89 um
      - (71.36, 115.97)
 
-The worst site lies just east of the fourth macro of bank 0. On the final
-database the spare check finds all 990 spares at the places, masters and
-orientations of the spare stage, with the ties and connections of
-section 9.1.
+The worst site lies just east of the fourth macro of bank 0. On both
+databases the spare check finds all 990 spares at the places, masters and
+orientations of the spare stage, and every group holds the cells of
+section 9.1. On release 1.3's database every spare has the ties and
+connections of section 9.1. On release 1.4's database so do all but the 20
+spares of section 9.4, which carry exactly the connections of the ECO's
+list.
 
 9.3 What the top sees
 ---------------------
 
 The spare cells add no port and no pin. They lie inside the outline of
-section 3, and the abstract does not show them. The outline, the signal
-pins of section 4 and the supply pins of section 10.1 are those of
-release 1.2 (run ``signoff-1.2``), as a comparison of the two abstracts
-shows.
+section 3, and the abstract does not show them.
 
-A later metal-only change, release 1.4, is made by connecting spare cells
-on the metal and via layers. It keeps every cell and its place, the LEF
-abstract, and every pin and its place. The top's floorplan and its pin
-access therefore stay as they are for release 1.4. The netlist, the SPEF,
-the Liberty models and the GDS change with the wiring, and the top must
-read those of release 1.4 again.
+Release 1.4 adds no port, pin, clock or mode. It connects spare cells on
+the metal and via layers and keeps every cell with its master, place and
+orientation. Its LEF abstract and every pin are those of release 1.3, as
+``compare_lef.py`` finds no difference between the two abstracts (section
+2), so the outline, the signal pins of section 4 and the supply pins of
+section 10.1 stay as they were in releases 1.2 and 1.3. Sign-off's frozen
+check of release 1.4 likewise finds release 1.3's ports, pins, pin order,
+outline, base layers and clock tree kept. The top's floorplan and its pin
+access therefore stay as they are. The netlist, the SPEF, the Liberty models
+and the GDS change with the wiring, and the top must read those of release
+1.4 again. The new masks are those of M1 to M7 and V1 to V6 (section 2).
+
+9.4 Spares used and left
+------------------------
+
+Release 1.4 uses 20 spares of the groups ``spare_g02``, ``spare_g03`` and
+``spare_g15``, 18 gates and the flip-flops ``spare_g03_sdfh_1`` and
+``spare_g15_sdfh_1``, which hold the two status bits. The used spares keep
+their places and dont_touch. The other 970 stay as section 9.1 gives them.
+
+A later change finds the spares below. The table gives, for each kind, the
+spares used and left and the worst distance from a row site of the L to a
+group that still holds an unused cell of that kind, from the spare check on
+release 1.4's database (run ``signoff-1.4``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 10 14 16 22
+
+   * - Kind
+     - Used (groups)
+     - Left
+     - Groups with one unused
+     - Worst distance
+     - Worst site (um)
+   * - Scan flip-flop
+     - 2 (g03, g15)
+     - 130
+     - 66
+     - 14.886 um
+     - (71.361, 115.965)
+   * - NAND2
+     - 5 (g02, g03, g15)
+     - 127
+     - 64
+     - 20.266 um
+     - (64.935, 2.295)
+   * - NOR2
+     - 3 (g02, g15)
+     - 129
+     - 65
+     - 21.956 um
+     - (45.117, 2.295)
+   * - XNOR2
+     - 0
+     - 66
+     - 66
+     - 14.886 um
+     - (71.361, 115.965)
+   * - Inverter
+     - 3 (g03, g15)
+     - 129
+     - 65
+     - 17.946 um
+     - (64.935, 31.455)
+   * - Buffer
+     - 0
+     - 66
+     - 66
+     - 14.886 um
+     - (71.361, 115.965)
+   * - AND2
+     - 3 (g02, g03, g15)
+     - 63
+     - 63
+     - 29.440 um
+     - (54.945, 2.295)
+   * - OR2
+     - 2 (g02, g15)
+     - 64
+     - 64
+     - 21.956 um
+     - (45.117, 2.295)
+   * - AO22
+     - 0
+     - 66
+     - 66
+     - 14.886 um
+     - (71.361, 115.965)
+   * - OA21
+     - 2 (g02, g03)
+     - 64
+     - 64
+     - 29.440 um
+     - (54.945, 2.295)
+   * - Tie low
+     - 0
+     - 66
+     - 66
+     - 14.886 um
+     - (71.361, 115.965)
+   * - All
+     - 20
+     - 970
+     -
+     -
+     -
+
+Kinds that every group still holds keep the 14.886 um of section 9.2. Where
+a group has used up a kind, the sites around it are served by the next
+group, so the worst sites of NAND2, NOR2, AND2, OR2 and OA21 lie on the
+south edge near ``spare_g02`` and ``spare_g03``, and that of the inverter
+beside ``spare_g15``. For AND2 and OA21 the distance, 29.440 um, is about
+twice the 15 um on which the spare path estimate of Coloane-RED
+specification, section 12.7 rests, so a later change there must time its
+paths with the longer wires.
 
 10 Power
 ========
@@ -976,8 +1137,8 @@ analysis must be run again with feed points under the real pads.
 
 The static IR drop is held within 3% per rail at TT (0.7 V), with the
 workload's power of 97.5 mW, of which 75.0 mW is the macro estimate. The
-table below gives sign-off's figures on the final database (run
-``signoff-1.3``).
+table below gives sign-off's figures on release 1.4's final database (run
+``signoff-1.4``), which equal release 1.3's.
 
 .. list-table::
    :header-rows: 1
@@ -1005,11 +1166,14 @@ budget. Coloane-RED specification, section 9, estimates the macros at
 ------------------
 
 The power figures are given at TT from the routed design with the
-testbench's activity, by the project's power check on the final database
-with its SPEF (run ``signoff-1.3``). Idle is ``test=idle``, partial load
-is ``test=load25`` (25% offered load with mixed formats) and full load is
-``test=workload``. The limits apply to standard-cell power. The table
-below gives the figures.
+testbench's activity, by the project's power check on release 1.4's final
+database with the ECO's extraction (``build/release_1_4/eco/status.spef``).
+The check inside run ``signoff-1.4`` read parasitics estimated from
+placement for release 1.4, because the ECO's results hold no SPEF, so it
+was run again on the same database after the run. Idle is ``test=idle``,
+partial load is ``test=load25`` (25% offered load with mixed formats) and
+full load is ``test=workload``. The limits apply to standard-cell power.
+The table below gives the figures.
 
 .. list-table::
    :header-rows: 1
@@ -1033,11 +1197,15 @@ below gives the figures.
      - 37.38%
      - 40% at most
    * - Full
-     - 23.569 mW
+     - 23.571 mW
      - 49.753 mW
-     - 73.322 mW
+     - 73.324 mW
      - 100%
      -
+
+Release 1.3's database gives the same idle and 25% figures and 23.569 mW at
+full load in the run's own power check. Sign-off puts the full load of
+cells and macros at 97.486 mW for release 1.4 and 97.485 mW for release 1.3.
 
 11 Estimates and open items
 ===========================
@@ -1052,16 +1220,26 @@ The figures below rest on estimates and must be read as such:
 - IR drop. It rests on the macro power and on the assumed bump origin of
   section 10.1.
 
-Sign-off of run ``signoff-1.3`` passes every check. The tightest setup
-path of the function mode at SS, +6.8 ps, runs from ``egr_ready`` into the
-egress output registers (``egress.egr_data[25]$_DFFE_PP_/D``). Its input
-delay counts from the register nearest the mean clock arrival. The sign-off
-ECO's threshold-voltage step found no endpoint below its 5 ps margin and
-swapped no cell. Setup WNS is +142.8 ps at TT and +209.3 ps at FF.
+Sign-off of run ``signoff-1.4`` passes every check on release 1.4's
+database (28 passed) and on release 1.3's (27 passed). On release 1.4 the
+tightest setup path of the function mode at SS, +6.9 ps, runs from
+``egr_ready`` into the egress output registers
+(``egress.egr_data[25]$_DFFE_PP_/D``), as on release 1.3 (+6.8 ps). Its
+input delay counts from the register nearest the mean clock arrival. Setup
+WNS is +142.5 ps at TT and +209.2 ps at FF. Release 1.3's sign-off ECO,
+rebuilt in the run, found no endpoint below the 5 ps margin of its
+threshold-voltage step and swapped no cell.
 
-Release 1.3 is built anew on every layer, so its masks below the first
-metal replace those of release 1.2. A later fix is meant to be made on the
-spare cells of section 9 and to keep these masks.
+The paths of release 1.4's new logic keep a wide margin. Through every new
+or cut pin the setup slack at SS is at least +182.1 ps and the hold slack at
+FF at least +30.5 ps, in both modes (ECO report, ``7_status_eco.rpt``).
+The tightest entries of that report are paths that the ECO loaded, +60.4 ps
+of setup at SS on the internal reset net and +18.3 ps of hold at FF on the
+scan link out of ``spare_g03_sdfh_1``.
+
+Release 1.3 was built anew on every layer, so its masks below the first
+metal replaced those of release 1.2. Release 1.4 keeps them and changes only
+the 13 masks of section 2.
 
 The open items below do not stop sign-off. They are weaknesses that the
 block keeps:
@@ -1069,16 +1247,17 @@ block keeps:
 - Hold margin. Hold WNS at FF is +2.3 ps in sign-off, on the scan link
   from the spare flip-flop ``spare_g62_sdfh_2`` to
   ``egress.entry[6].beat[231]$_DFF_P_/SI``. The flow repairs hold to a
-  6 ps margin after global routing and reached +6.0 ps. The ECO's session,
-  which holds both corners at once, read -2.6 ps on the extracted routed
-  database. The sign-off ECO repairs hold on the extracted database to a
-  4 ps margin and added 22 hold buffers. Its own timing of the rerouted
+  6 ps margin after global routing and reached +6.0 ps. Release 1.3's
+  sign-off ECO, whose session holds both corners at once, read -2.6 ps on
+  the extracted routed database. It repairs hold on the extracted database
+  to a 4 ps margin and added 22 hold buffers. Its own timing of the rerouted
   database then read -3.9 ps at 8 SI pins of scan links, most of them in
   the ingress (the worst at ``ingress.queue_write[0]$_SDFFE_PP0P_/SI``).
   Timed again after the run at FF alone, on the same database and SPEF, it
   reads +2.3 ps with no violation, as sign-off and the read-back of the
-  hand-off views do, one corner a session. No margin beyond +2.3 ps is held
-  for the top.
+  hand-off views do, one corner a session. Release 1.4's ECO times one
+  corner a session and finds no negative slack, and sign-off gives +2.3 ps
+  at FF on the same path. No margin beyond +2.3 ps is held for the top.
 - Port hold buffers. The ports hold 1,396 of the 2,125 hold buffers (the
   others are 367 on scan inputs, 271 between registers and 91 at macro
   inputs). All of them are BUFx2 cells. The input budgets count from the
@@ -1087,8 +1266,9 @@ block keeps:
 - Macro layout. The fakeregfile macros have no layout in the GDS (section 2).
 - DRC coverage. Sign-off's DRC deck runs on 62 of the die's 308 windows.
 - Verification. Four mutant survivors (gate enables and an idle-lane write
-  mask) remain in sign-off's mutation check of run ``signoff-1.3``, as
-  listed in Coloane-RED specification, section 13.3. The bench observes the
+  mask) remain in sign-off's mutation check of run ``signoff-1.4``, on
+  release 1.3's sources and on release 1.4's patched copy alike, as listed
+  in Coloane-RED specification, section 13.3. The bench observes the
   block at its ports only, so internal assertions cannot catch them. The
   bench does not resend kind-1 flits by itself, and retries are replayed
   as new flits in the stimulus.

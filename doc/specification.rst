@@ -1517,11 +1517,8 @@ sources stay as they are.
 
 Every run passes on the RTL (run ``function-1.3``), and on release 1.1's
 synthesized and routed netlists from three random starts and from all ones
-(``signoff`` gate-level check, run ``signoff-eco2``). For release 1.4 the
-runs on the patched copy, and sign-off's gate-level runs of its synthesized
-netlist and of the ECO's routed netlist, are part of ``make signoff`` (run
-``signoff-1.4``). The table below
-gives the figures that the RTL runs print (run ``function-1.3``).
+(``signoff`` gate-level check, run ``signoff-eco2``). The table below gives
+the figures that the RTL runs print (run ``function-1.3``).
 
 .. list-table::
    :header-rows: 1
@@ -1543,6 +1540,49 @@ gives the figures that the RTL runs print (run ``function-1.3``).
      - ``test=latency``
      - 11
      - 11
+
+For release 1.4 the runs on the patched copy, and sign-off's gate-level runs
+of its synthesized netlist and of the ECO's routed netlist, are part of
+``make signoff``. Every run passes in run ``signoff-1.4``, and the table
+below gives the results of release 1.4's sign-off there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Check
+     - Result
+     - Limit
+   * - Design checks of the patched sources
+     - 14 of 14 items
+     - all
+   * - Bench, the twelve runs with the status case
+     - 15 of 15 items
+     - all
+   * - Gate-level runs of the synthesized and routed netlists
+     - 24 of 24
+     - all
+   * - ``flit_interval_cycles``
+     - 4.00
+     - 4.0
+   * - ``result_latency_cycles``
+     - 11
+     - 11
+   * - Lines reached
+     - 99.68% (630 of 632)
+     - 90% at least
+   * - Branches reached
+     - 99.63% (270 of 271)
+     - 90% at least
+   * - Mutants caught, all modules
+     - 96.67% (29 of 30)
+     - 85% at least
+   * - Mutants caught, control logic
+     - 85% (17 of 20)
+     - 70% at least
+
+The lines and the branch not reached are the FP16 rounding case of section
+13.3, and the four surviving mutants are those listed there.
 
 13.2 Project scripts
 --------------------

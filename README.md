@@ -106,8 +106,9 @@ another run is named.
 - The scratch router does not see corner spacing against the held special
   wires, so the check of the spliced database found 10 markers after the
   first pass; keep-outs cleared them in the third.
-- The power check inside the run read placement parasitics for release 1.4
-  (22.131 mW), because the status variant has no `6_final.spef`. The figure
+- The power check and the clock report inside the run read placement
+  parasitics for release 1.4 (22.131 mW), because the status variant has no
+  `6_final.spef`. The figure
   of 23.571 mW comes from `make check-power` on the same database with the
   ECO's extraction after the run, and `eco/status.mk` passes that SPEF
   since commit `9c7adbe`.
