@@ -47,7 +47,7 @@ rebuilds each and the commit that declared it.
      - ``RELEASE_STATUS`` as a metal-only ECO on release 1.3's layout
      - ``signoff-1.4``
      - ``5950674``
-     - this release's declaring commit
+     - ``8b8f13b``
 
 The table below gives the main figures of each release run, with sign-off's
 own extraction. Power is that of the standard cells at TT with the locked
