@@ -105,7 +105,16 @@ another run is named.
   nets was not tried.
 - The scratch router does not see corner spacing against the held special
   wires, so the check of the spliced database found 10 markers after the
-  first pass; keep-outs cleared them in the third.
+  first pass; keep-outs cleared them in the third. On a trial of 79 touched
+  nets over eight groups the same script still left one marker after four
+  passes (about 25 minutes), so a larger change may not converge within the
+  ECO's time. A version that keeps the nets named in a marker as fixed
+  regular nets cleared that trial in four passes (16.1 minutes), but it was
+  not run through sign-off and is not part of this release.
+- New wires are not held to the clock nets' double-spacing rule: on the
+  79-net trial 15 new shapes lay 24 nm from clock wires that ask for 48 nm
+  on M4 and M5. Sign-off does not check that rule, and release 1.4's own
+  34 nets were not measured for it.
 - The power check and the clock report inside the run read placement
   parasitics for release 1.4 (22.131 mW), because the status variant has no
   `6_final.spef`. The figure
