@@ -737,12 +737,13 @@ may be asserted at any time. Its release is not timed against ``clk``. The
 sender and the replicator follow the rules of Coloane-RED interface,
 sections 3.2 and 6.7, and they need no reset of their own.
 
-While the internal reset is asserted, ``ing_link_up``, ``egr_link_up``,
-``ing_credit`` and ``egr_valid`` are 0 and ingress beats are ignored.
-Everything in flight inside the block is discarded, and the configuration
-registers return to their reset values, so the sender must write them again
-after a reset. SRAM contents are not cleared, because the valid bits that
-guard them are flip-flops.
+The internal reset asserts at the second or third clock edge after ``rst_n``
+falls. ``ing_link_up``, ``egr_link_up``, ``ing_credit`` and ``egr_valid`` are
+registers and are 0 from the next edge. While the internal reset is asserted,
+ingress beats are ignored, everything in flight inside the block is
+discarded, and the configuration registers return to their reset values, so
+the sender must write them again after a reset. SRAM contents are not
+cleared, because the valid bits that guard them are flip-flops.
 
 7 Link bring-up
 ===============

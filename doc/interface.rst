@@ -245,8 +245,11 @@ gives. The element count does not change it.
      - 2
      - 4
 
-A flit is complete when all of its beats have been received. The sender may
-pause inside a flit, with ``ing_valid`` low between beats.
+A flit is complete when all of its beats have been received. A flit cut
+short is complete when the ``ing_first`` beat that cuts it is received, and
+that beat takes the place of its last beat in the schedule of Coloane-RED
+specification, section 3.1. The sender may pause inside a flit, with
+``ing_valid`` low between beats.
 
 2.2 Element layout
 ------------------
@@ -280,12 +283,23 @@ The staging buffer holds 12 beats, and the sender holds one credit for each
 free beat. A beat is accepted when ``ing_valid`` is high in a cycle in which
 ``ing_link_up`` is high. The block sends exactly one pulse on ``ing_credit``
 for every beat that it accepts, whether the beat is staged or dropped as a
-stray beat. The credits of a staged flit are owed when the flit issues, and
-the credit of a stray beat at once. At most one pulse leaves a cycle, so a
-pulse may come several cycles after the event that owes it.
+stray beat.
+
+The credits of a staged flit are owed in its issue cycle. The credit of a
+stray beat is owed in the cycle in which the beat is in the port register,
+one cycle after it was on the ports. In every cycle in which at least one
+credit is owed and not yet returned, counting the credits owed in that cycle,
+one pulse is on ``ing_credit`` in the next cycle. So a flit issued in cycle
+``I`` returns its credits one a cycle from cycle ``I + 1`` (Coloane-RED
+specification, section 12.2), and a lone stray beat on the ports in cycle
+``t`` returns its credit in cycle ``t + 2``.
+
 Beats that are ignored because ``ing_link_up`` is low return no credit. A
-reset cancels all pulses still owed, and the sender clears its credits when
-``ing_link_up`` falls. Both sides count from 12 again after the rise.
+beat sent in the last cycle before ``ing_link_up`` falls reaches the port
+register at the edge at which the internal reset clears it, so it is
+discarded and returns no credit. A reset cancels all pulses still owed, and
+the sender clears its credits when ``ing_link_up`` falls. Both sides count
+from 12 again after the rise.
 
 The supported sender turnaround is 1 to 3 cycles, which means that a pulse
 on ``ing_credit`` in cycle ``t`` may be used for a beat on the ports in any
@@ -496,6 +510,13 @@ soon as it is ready, one cycle without a beat follows it (cycle 11 of an
 uncontended result in Coloane-RED specification, section 3.1). If the first
 beat waits a cycle or more, for ``egr_ready`` or behind an earlier flit, the
 second beat follows it directly.
+
+With the output register free, the first beat of an unreduced flit (kind 1
+or 2, a cut-short flit included) or of a read response is on the ports in
+cycle ``I + 4``, where ``I`` is its issue cycle, and the second beat of an
+FP16 or BF16 unreduced flit in cycle ``I + 6``. Cycle ``I + 4`` is cycle 5
+of the schedule in Coloane-RED specification, section 3.1, six cycles after
+the flit's last ingress beat was on the ports.
 
 6 Outcomes
 ==========
@@ -725,6 +746,7 @@ staged flits. A non-first beat sent after the rise is a stray beat. A reset in
 the middle of an egress flit ends it without ``egr_last``, and no beat of it
 or of any result decided before the reset leaves afterwards. The egress flits
 that completed before ``egr_link_up`` fell are the first flits, in order, of
-the egress order for the traffic sent before the reset. Configuration
-registers return to their reset values, and each group reopens from its first
-contribution.
+the egress order for the traffic sent before the reset. A beat taken at the
+edge at which ``egr_link_up`` falls is transferred, and a flit whose last beat
+it is has completed. Configuration registers return to their reset values,
+and each group reopens from its first contribution.

@@ -206,8 +206,8 @@ specification.
    retry, and send the returned flit again later (section 6, retry deadlock).
 8. Flush and count writes. A flush acts in arrival order and discards open groups. It is a
    recovery action, to be used when no contribution of an open group is still on its way. A count
-   write that lowers a count between two flits of one group splits the group, and each later
-   flit completes under the new count.
+   write acts only on groups that allocate after it, so an open group completes under the count
+   that it copied at allocation.
 9. Release. A release acts in arrival order and frees only the entry that holds its own group. It
    is a recovery action like a flush, to be used when no contribution of its group is still to
    come, because a contribution decided after it opens a new instance.

@@ -605,7 +605,9 @@ While the internal reset is asserted, the following hold:
 
 - all control flip-flops are cleared, and all clock gates are open because
   the reset is ORed into each gate enable,
-- ``ing_link_up``, ``egr_link_up``, ``ing_credit`` and ``egr_valid`` are 0,
+- ``ing_link_up``, ``egr_link_up``, ``ing_credit`` and ``egr_valid`` are 0
+  from the edge after the internal reset asserts, since all four are
+  registers,
 - ingress beats are ignored,
 - open groups, staged flits, results and egress beats in progress are
   discarded,
